@@ -1,0 +1,279 @@
+Mannheim-RHA interface
+======================
+
+Mannheim-RHA takes four bonded SerDes lanes, each on its own recovered clock,
+aligns them into 128-bit records, counts DRAM row activations in eight counter
+banks and reports the neighbor counts of each fail capture over a 128-bit
+valid/ready port. This note gives what is seen at the ports and in the
+registers, fully enough to verify the block from. The plan with its floorplan
+and clocking is in the specification.
+
+Ports
+-----
+
+=================  =====  =====  ==========  ==========================================
+Port               Dir    Width  Clock       Use
+=================  =====  =====  ==========  ==========================================
+``clk_core``       in     1                  core clock, 1.0625 GHz (0.941 ns)
+``core_rst_n``     in     1      async       core reset, active low
+``rxclk0..3``      in     1                  recovered clock of lane N, 531.25 MHz +/-300 ppm
+``lane0..3_data``  in     33     rxclkN      lane word, bit 32 is the control flag
+``lane0..3_rst_n`` in     1      async       lane N reset, active low
+``res_data``       out    128    clk_core    result record
+``res_valid``      out    1      clk_core    result record valid
+``res_ready``      in     1      clk_core    result port ready
+``scan_clk``       in     1                  scan shift clock, 100 MHz
+``test_mode``      in     1      static      selects ``scan_clk`` at every clock root
+``scan_en``        in     1      scan_clk    shift enable
+``scan_in``        in     12     scan_clk    one bit per scan chain
+``scan_out``       out    12     scan_clk    one bit per scan chain
+=================  =====  =====  ==========  ==========================================
+
+In functional mode ``test_mode`` and ``scan_en`` are low. Lane inputs are
+valid from 0.1 ns to 0.8 ns after the rising edge of their rxclk at the pin.
+Every clocked input and output is timed on the rising edge.
+
+Scan chains 0 to 7 hold clk_core registers and chains 8 to 11 hold the
+registers of rxclk0 to rxclk3. The ASAP7 scan flop has an inverting output, so
+the value at ``scan_out`` is the shifted bit or its complement, fixed for each
+chain by its length.
+
+Lane words
+----------
+
+Each lane delivers one 33-bit word on every rising edge of its rxclk. Bit 32
+is the control flag and bits 31:0 are data.
+
+===========  ==========================  ===================================
+Control flag  Data                        Meaning
+===========  ==========================  ===================================
+0             any                         part of a record
+1             ``32'hB5A3_C01E``           alignment marker
+1             any other value             idle
+===========  ==========================  ===================================
+
+A record occupies one word slot on all four lanes. Lane N carries record bits
+32N+31 down to 32N. The control flags of the four words of a slot must agree.
+
+Requirements on the link:
+
+- Every lane carries the words of one transmitter, so the four recovered
+  clocks share one average rate within +/-300 ppm of 531.25 MHz. Lanes may
+  differ in phase and jitter, and by at most 8 words of skew.
+- An alignment marker is sent on all four lanes in the same slot at least
+  once every 2,048 words and at most once every 64 words.
+
+Alignment and lock
+------------------
+
+After reset the block searches for alignment. Each lane discards words until
+a marker reaches the head of its buffer and holds it there. When all four
+lanes hold a marker, the block drops the markers and is in provisional lock.
+A marker that waits more than 24 core cycles without the other three is
+discarded, and that lane searches on.
+
+In provisional lock the lanes are read in lockstep and every record is
+discarded. The next slot whose four control flags are set with the marker code
+on all four confirms the lock. From then on, every record passes to the
+counter banks, and every idle or marker slot is dropped.
+
+Provisional and confirmed lock are lost, and the search restarts, when:
+
+- a slot has control flags that disagree,
+- a slot has the marker code on some lanes and not on the others,
+- the block reads a word that follows a word lost to a full buffer,
+- a lane is in reset,
+- one lane stays empty for 32 core cycles while another lane holds words.
+
+The last rule catches a recovered clock that stops without a lane reset. A
+stop shorter than 32 core cycles, or a lane that loses words without an
+overflow, is found by the next marker group, and the records between may be
+misassembled. Each loss of lock adds one to the lock-loss counter. Records
+that are in the pipeline when lock is lost are processed.
+
+Records
+-------
+
+Bits 1:0 give the kind, bits 4:2 the counter bank and bits 14:5 the logical
+row. Fields not listed are ignored.
+
+=============  =====  ===========================================================
+Kind           1:0    Fields
+=============  =====  ===========================================================
+activation     0      bank, logical row
+fail capture   1      bank, logical row, fail tag in 63:32
+refresh window 2      bank mask in 23:16 (bit 16 is bank 0)
+configuration  3      bank, register select in 7:5, status request in 8,
+                      write data in 127:64
+=============  =====  ===========================================================
+
+Configuration registers
+-----------------------
+
+Configuration packets are the only register access. A packet writes one
+register of the bank in its bank field, chosen by the register select.
+Register selects 3 to 7 write nothing. A packet with the status request bit
+set also produces a status record, after the write.
+
+======  ===========  =====  ============  =========================================
+Select  Name         Width  Reset value   Meaning
+======  ===========  =====  ============  =========================================
+0       ``SELECT``   40     identity      field i (bits 4i+3:4i) names the logical
+                                          row bit that drives physical row bit i;
+                                          a value over 9 drives 0
+1       ``MASK``     10     0             XOR mask applied after the permutation
+2       ``THRESH``   16     ``16'hFFFF``  a neighbor is flagged when its count is
+                                          greater than this value
+======  ===========  =====  ============  =========================================
+
+The identity value of ``SELECT`` is ``40'h98_7654_3210``. The write data's
+low bits load the register and the upper bits are ignored.
+
+Counter banks
+-------------
+
+Each bank holds 1,024 saturating 16-bit counters, one per physical row of the
+DRAM bank that it tracks. The physical row of a record is
+``p[i] = (SELECT field i > 9 ? 0 : r[SELECT field i]) ^ MASK[i]`` for the
+logical row r.
+
+- An activation adds one to the counter of its physical row. A counter at
+  ``16'hFFFF`` stays there.
+- A fail capture reads the counters of the physical rows p-2, p-1, p+1 and
+  p+2. A row outside 0 to 1023 reads as zero and is never flagged. When at
+  least one of the four counts is greater than ``THRESH``, the block emits a
+  correlation record.
+- A refresh-window marker sets every counter of each bank in its mask to
+  zero.
+- All counters are zero after ``core_rst_n``.
+
+Result records
+--------------
+
+A record is transferred on a rising edge of clk_core with ``res_valid`` and
+``res_ready`` high. While ``res_valid`` is high and ``res_ready`` low,
+``res_data`` holds. ``res_valid`` stays low while the core is in reset.
+
+Correlation record:
+
+=========  =========================================================
+Bits       Field
+=========  =========================================================
+1:0        type, ``2'b01``
+4:2        bank
+14:5       logical row
+24:15      physical row p
+28:25      flags of p-2, p-1, p+1 and p+2 (bit 25 is p-2)
+31:29      zero
+63:32      fail tag
+79:64      count of p-2
+95:80      count of p-1
+111:96     count of p+1
+127:112    count of p+2
+=========  =========================================================
+
+Status record:
+
+=========  =========================================================
+Bits       Field
+=========  =========================================================
+1:0        type, ``2'b10``
+4:2        bank field of the requesting packet
+15:5       zero
+31:16      bits 31:16 of the requesting packet
+39:32      overflow events of lane 0
+47:40      overflow events of lane 1
+55:48      overflow events of lane 2
+63:56      overflow events of lane 3
+71:64      lock losses
+87:72      records dropped
+127:88     zero
+=========  =========================================================
+
+The status counters saturate at their largest value and are cleared only by
+``core_rst_n``. An overflow event is one or more consecutive words that a
+lane drops because its buffer is full. A record is dropped when it finds the
+correlation queue and the FIFO ahead of it full. A status record takes its
+figures when it is built, so they include every earlier drop and not its own.
+
+Ordering
+--------
+
+Records act in the order in which they arrive on the lanes, and the result
+records leave in that order. The cases where requests meet on one address or
+resource are:
+
+=====================================  ==================================================
+Case                                   Outcome
+=====================================  ==================================================
+activations back to back, one row      each adds one; the count is the number sent,
+                                       up to ``16'hFFFF``
+activations back to back, one SRAM     each row's counter gets its own activations; the
+word (rows 4k to 4k+3)                 other counters of the word keep their values
+activation, then fail capture on a     the fail capture sees the count with that
+neighbor                               activation included
+refresh-window marker while a count    every later record reads zero in the masked
+is still being written                 banks; the earlier count never reappears
+refresh-window marker and fail         the fail capture before the marker sees the old
+capture in one bank                    counts, the one after it sees zero
+configuration write with records in    records before the packet use the old value and
+flight                                 records after it the new one
+queue full and ``res_ready`` low       new result records are dropped and counted; the
+                                       lanes are never stalled by the port; the records
+                                       already queued leave in order
+status request with the queue full     the status record is dropped and counted like a
+                                       correlation record
+lane reset in the middle of traffic    lock is lost; no record made with words from
+                                       before and after the reset passes; records pass
+                                       again after a marker group gives provisional
+                                       lock and the next one confirms it
+=====================================  ==================================================
+
+Throughput and latency
+----------------------
+
+The lanes deliver at most one record per rxclk cycle (531.41 M/s at
++300 ppm), and the block processes them without loss when records spread over
+the banks. A bank takes one operation every second core cycle, which is
+531.25 M/s, so traffic to one bank keeps up with the line only through the
+idle and marker slots.
+
+A record that goes to the correlation queue takes one write and one read of
+its single port, so the queue path carries at most one record every second
+core cycle. A backlog then drains at the difference between that and the rate
+of new result records.
+
+A fail capture that meets no contention reaches the port 11 core cycles
+after the core side reads its words from the lane buffers, within the limit
+of 14.
+
+Resets
+------
+
+=================  =============================================  ===============
+Reset              Clears                                         Minimum length
+=================  =============================================  ===============
+``laneN_rst_n``    lane N's buffer on both clocks, its wire       8 ns
+                   stages and skid slice, its credits and its
+                   status synchronizers; lock
+``core_rst_n``     the core pipeline, the counters, the status    8 ns
+                   counters, the queue and the write side of
+                   every lane buffer
+=================  =============================================  ===============
+
+The minimum length is four cycles of the slowest clock that the reset clears,
+and holds while those clocks run. Assertion reaches each domain through its
+own synchronizer, so registers never see a reset edge that is not
+synchronous to their clock.
+
+- While lane N's rxclk side is in reset its words are dropped. It leaves
+  reset on the third rising edge of rxclkN after ``laneN_rst_n`` rises.
+- The core side of lane N stays in reset until it sees, through a
+  synchronizer, that the rxclk side has left reset. A lane reset released
+  while rxclkN is stopped therefore keeps the lane out of use until the clock
+  runs again.
+- While any lane is in reset the block is not locked, and it searches again
+  when all four lanes run.
+- While the core is in reset ``res_valid`` is low and the lanes drop their
+  words. After ``core_rst_n`` rises the block searches for alignment.
+- With ``test_mode`` high every synchronized reset is held released.
