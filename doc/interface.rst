@@ -152,7 +152,9 @@ Result records
 
 A record is transferred on a rising edge of clk_core with ``res_valid`` and
 ``res_ready`` high. While ``res_valid`` is high and ``res_ready`` low,
-``res_data`` holds. ``res_valid`` stays low while the core is in reset.
+``res_data`` holds. ``res_valid`` is low from the third rising edge of
+clk_core after ``core_rst_n`` falls (the fourth when the fall meets the
+synchronizer's setup window) until records pass again.
 
 Correlation record:
 
@@ -266,8 +268,12 @@ and holds while those clocks run. Assertion reaches each domain through its
 own synchronizer, so registers never see a reset edge that is not
 synchronous to their clock.
 
-- While lane N's rxclk side is in reset its words are dropped. It leaves
-  reset on the third rising edge of rxclkN after ``laneN_rst_n`` rises.
+- While lane N's rxclk side is in reset its words are dropped. Its
+  registers are in reset up to and including the third rising edge of rxclkN
+  after ``laneN_rst_n`` rises (the fourth when the rise meets the
+  synchronizer's recovery window), and run from the next.
+- A lane reset asserted while rxclkN is stopped is held, and clears the rxclk
+  side when the clock runs again.
 - The core side of lane N stays in reset until it sees, through a
   synchronizer, that the rxclk side has left reset. A lane reset released
   while rxclkN is stopped therefore keeps the lane out of use until the clock
