@@ -1,0 +1,14 @@
+// Integrated clock gate on the kit's strong ICG cell.
+module rha_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gclk);
+
+  ICGx4_ASAP7_75t_R u_icg (
+    .CLK(clk),
+    .ENA(enable),
+    .SE(test_enable),
+    .GCLK(gclk));
+
+endmodule
