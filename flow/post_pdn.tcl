@@ -1,0 +1,2 @@
+source $::env(FLOW_DIR)/pins.tcl
+source $::env(FLOW_DIR)/power_feeds.tcl

@@ -1,0 +1,573 @@
+#!/usr/bin/env python3
+import argparse
+import glob
+import gzip
+import os
+import re
+import sys
+from collections import defaultdict
+
+TARGET_UTILIZATION = 0.54
+UTILIZATION_TOLERANCE = 0.005
+ASPECT_RATIO = 4.0
+DIE_OVER_MACRO_UM = 1.0
+ROW_HEIGHT_UM = 0.27
+LEAST_ROW_UM = 14.0
+TOP_LAYER = "M7"
+LANE_BITS = 33
+CORE_CHAINS = 8
+LANES = 4
+WEST_PORTS = ["clk_core", "core_rst_n", "scan_clk", "test_mode", "scan_en"] + [
+    f"lane{lane}_rst_n" for lane in range(LANES)]
+RESET_PORTS = ["core_rst_n"] + [f"lane{lane}_rst_n" for lane in range(LANES)]
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def layer_number(layer):
+    match = re.fullmatch(r"M(\d+)", layer)
+    return int(match.group(1)) if match else 99
+
+
+# SETTINGS
+def read_settings(path):
+    settings = {}
+    pattern = re.compile(r"^\s*(?:override\s+)?(?:export\s+)?([A-Z0-9_]+)\s*[:?]?=\s*(.*?)\s*$")
+    with open(path) as stream:
+        for line in stream:
+            match = pattern.match(line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+# CELL LIBRARY
+class Library:
+    def __init__(self):
+        self.size = {}
+        self.blocks = set()
+        self.outputs = defaultdict(set)
+        self.inputs = defaultdict(set)
+        self.clock_pins = defaultdict(set)
+        self.functions = {}
+        self.sequential = set()
+        self.clock_gates = set()
+
+    def read_lef(self, path):
+        macro = None
+        pin = None
+        with open(path) as stream:
+            for line in stream:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and words[0] == "SIZE":
+                    self.size[macro] = (float(words[1]), float(words[3]))
+                elif macro and words[0] == "CLASS" and words[1] == "BLOCK":
+                    self.blocks.add(macro)
+                elif macro and words[0] == "PIN":
+                    pin = words[1]
+                elif macro and pin and words[0] == "DIRECTION":
+                    if words[1] == "OUTPUT":
+                        self.outputs[macro].add(pin)
+                    elif words[1] == "INPUT":
+                        self.inputs[macro].add(pin)
+
+    def read_liberty(self, path):
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = None
+        pin = None
+        with opener(path, "rt") as stream:
+            for line in stream:
+                match = re.match(r"\s*cell\s*\(\s*\"?([^\s\")]+)", line)
+                if match:
+                    cell = match.group(1)
+                    pin = None
+                    continue
+                if cell is None:
+                    continue
+                match = re.match(r"\s*pin\s*\(\s*\"?([^\s\")]+)", line)
+                if match:
+                    pin = match.group(1)
+                    continue
+                if re.match(r"\s*(ff|latch)\s*\(", line):
+                    self.sequential.add(cell)
+                elif "clock_gating_integrated_cell" in line:
+                    self.clock_gates.add(cell)
+                    self.sequential.add(cell)
+                elif pin and re.match(r"\s*direction\s*:\s*output", line):
+                    self.outputs[cell].add(pin)
+                elif pin and re.match(r"\s*direction\s*:\s*input", line):
+                    self.inputs[cell].add(pin)
+                elif pin and re.match(r"\s*clock\s*:\s*true", line):
+                    self.clock_pins[cell].add(pin)
+                elif pin and re.match(r"\s*function\s*:", line):
+                    self.functions[(cell, pin)] = line.split(":", 1)[1].strip().strip(";").strip().strip('"')
+
+    def is_buffer(self, master):
+        if master in self.sequential or len(self.inputs[master]) != 1 or len(self.outputs[master]) != 1:
+            return False
+        source = next(iter(self.inputs[master]))
+        function = self.functions.get((master, next(iter(self.outputs[master]))), "").replace(" ", "")
+        return function in (source, f"!{source}", f"(!{source})", f"!({source})")
+
+    def is_scan_flop(self, master):
+        return master in self.sequential and {"SI", "SE"} <= self.inputs[master]
+
+
+# LAYOUT
+class Layout:
+    def __init__(self, path):
+        self.units = 1000
+        self.die = (0, 0, 0, 0)
+        self.rows = []
+        self.components = {}
+        self.pins = {}
+        self.nets = defaultdict(list)
+        self.special_layers = set()
+        self.directions = {}
+        self.read(path)
+
+    def read(self, path):
+        section = None
+        statement = []
+        with open(path) as stream:
+            for line in stream:
+                words = line.split()
+                if not words:
+                    continue
+                if section is None:
+                    if words[0] == "UNITS":
+                        self.units = int(words[3])
+                    elif words[0] == "DIEAREA":
+                        numbers = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
+                        self.die = tuple(numbers[:4])
+                    elif words[0] == "ROW":
+                        self.rows.append((int(words[3]), int(words[4]), int(words[7]) * int(words[11])))
+                    elif words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+                        section = words[0]
+                    continue
+                if words[0] == "END" and len(words) > 1 and words[1] == section:
+                    section = None
+                    continue
+                statement.extend(words)
+                if words[-1] == ";":
+                    self.take(section, statement)
+                    statement = []
+
+    def take(self, section, words):
+        if section == "SPECIALNETS":
+            self.special_layers.update(word for word in words if re.fullmatch(r"M\d+", word))
+            return
+        if words[0] != "-":
+            return
+        name = words[1]
+        text = " ".join(words)
+        if section == "COMPONENTS":
+            match = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", text)
+            if match:
+                self.components[name] = (words[2], int(match.group(2)), int(match.group(3)), match.group(4))
+            else:
+                self.components[name] = (words[2], None, None, None)
+        elif section == "PINS":
+            if "+ SPECIAL" in text:
+                return
+            layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+            place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", text)
+            direction = re.search(r"\+ DIRECTION (\S+)", text)
+            self.directions[name] = direction.group(1) if direction else "INPUT"
+            if not layer or not place:
+                self.pins[name] = (layer.group(1) if layer else None, None)
+                return
+            x0, y0, x1, y1 = (int(layer.group(index)) for index in range(2, 6))
+            if place.group(4) in ("E", "W", "FE", "FW"):
+                x0, y0, x1, y1 = y0, x0, y1, x1
+            x, y = int(place.group(2)), int(place.group(3))
+            self.pins[name] = (layer.group(1), (x + min(x0, -x1, x1), y + min(y0, -y1, y1),
+                                                x + max(x1, -x0, x0), y + max(y1, -y0, y0)))
+        elif section == "NETS":
+            head = text.split(" + ")[0]
+            for inst, pin in re.findall(r"\( (\S+) (\S+) \)", head):
+                self.nets[name].append((inst, pin))
+
+
+# CONNECTIVITY
+class Netlist:
+    def __init__(self, layout, library):
+        self.layout = layout
+        self.library = library
+        self.pin_net = defaultdict(dict)
+        self.driver = {}
+        self.loads = defaultdict(list)
+        self.port_net = {}
+        for net, terminals in layout.nets.items():
+            for inst, pin in terminals:
+                if inst == "PIN":
+                    self.port_net[pin] = net
+                    if layout.directions.get(pin) == "INPUT":
+                        self.driver[net] = ("PIN", pin)
+                    else:
+                        self.loads[net].append(("PIN", pin))
+                    continue
+                self.pin_net[inst][pin] = net
+                master = layout.components[inst][0]
+                if pin in library.outputs[master]:
+                    self.driver[net] = (inst, pin)
+                else:
+                    self.loads[net].append((inst, pin))
+        self.domain_memo = {}
+
+    def master(self, inst):
+        return self.layout.components[inst][0]
+
+    def output_net(self, inst):
+        for pin in self.library.outputs[self.master(inst)]:
+            if pin in self.pin_net[inst]:
+                return self.pin_net[inst][pin]
+        return None
+
+    def domain(self, net, depth=0):
+        if net is None or depth > 40:
+            return ""
+        if net in self.domain_memo:
+            return self.domain_memo[net]
+        self.domain_memo[net] = ""
+        result = ""
+        driver = self.driver.get(net)
+        if driver and driver[0] == "PIN":
+            if re.fullmatch(r"clk_core|rxclk[0-3]", driver[1]):
+                result = driver[1]
+        elif driver:
+            inst = driver[0]
+            master = self.master(inst)
+            mux = re.search(r"u_clock_mux_(core|lane([0-3]))([./]|$)", plain(inst))
+            if mux:
+                result = "clk_core" if mux.group(1) == "core" else f"rxclk{mux.group(2)}"
+            elif master in self.library.clock_gates:
+                clocks = self.library.clock_pins[master] or {"CLK"}
+                result = self.domain(self.pin_net[inst].get(next(iter(clocks))), depth + 1)
+            elif master not in self.library.sequential and master not in self.library.blocks:
+                found = {self.domain(self.pin_net[inst].get(pin), depth + 1) for pin in self.library.inputs[master]}
+                found.discard("")
+                result = found.pop() if len(found) == 1 else ""
+        self.domain_memo[net] = result
+        return result
+
+    def flop_domain(self, inst):
+        return self.domain(self.pin_net[inst].get("CLK"))
+
+    def source_flop(self, inst):
+        net = self.pin_net[inst].get("D")
+        for _ in range(8):
+            driver = self.driver.get(net)
+            if driver is None or driver[0] == "PIN":
+                return None
+            master = self.master(driver[0])
+            if master in self.library.sequential and master not in self.library.clock_gates:
+                return driver[0]
+            if not self.library.is_buffer(master):
+                return None
+            net = self.pin_net[driver[0]].get(next(iter(self.library.inputs[master])))
+        return None
+
+    def buffered_loads(self, net, depth=0):
+        found = []
+        for inst, pin in self.loads.get(net, []):
+            if inst != "PIN" and self.library.is_buffer(self.master(inst)) and depth < 8:
+                found.extend(self.buffered_loads(self.output_net(inst), depth + 1))
+            else:
+                found.append((inst, pin))
+        return found
+
+    def reaches_port(self, net, port, depth=0):
+        driver = self.driver.get(net)
+        if driver is None or depth > 12:
+            return False
+        if driver[0] == "PIN":
+            return driver[1] == port
+        master = self.master(driver[0])
+        if not self.library.is_buffer(master):
+            return False
+        return self.reaches_port(self.pin_net[driver[0]].get(next(iter(self.library.inputs[master]))), port, depth + 1)
+
+
+# CHECKS
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def check(self, name, passed, detail):
+        print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
+        if not passed:
+            self.failures += 1
+
+
+def netlist_area(path, library):
+    area = 0.0
+    pattern = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_]\S*)\s*\(")
+    with open(path) as stream:
+        for line in stream:
+            match = pattern.match(line)
+            if match and match.group(1) in library.size:
+                width, height = library.size[match.group(1)]
+                area += width * height
+    return area
+
+
+def check_outline(report, layout, library, settings, netlist_path):
+    unit = layout.units
+    die_width = (layout.die[2] - layout.die[0]) / unit
+    die_height = (layout.die[3] - layout.die[1]) / unit
+    macros = {name: entry for name, entry in layout.components.items() if entry[0] in library.blocks}
+    tallest = max((library.size[entry[0]][1] for entry in macros.values()), default=0.0)
+    report.check("outline", abs(die_width / die_height - ASPECT_RATIO) < 0.001 * ASPECT_RATIO
+                 and tallest + DIE_OVER_MACRO_UM <= die_height <= tallest + DIE_OVER_MACRO_UM + 2 * ROW_HEIGHT_UM,
+                 f"die {die_width:.3f} x {die_height:.3f} um, tallest macro {tallest:.2f} um")
+
+    boxes = [(x, y, x + width, y + 1) for x, y, width in layout.rows]
+    for master, x, y, orient in macros.values():
+        width, height = library.size[master]
+        boxes.append((x, y, x + round(width * unit), y + round(height * unit)))
+    core = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
+    row_top = max(y for x, y, width in layout.rows) + round(ROW_HEIGHT_UM * unit)
+    core = (core[0], core[1], core[2], max(core[3], row_top))
+    core_area = (core[2] - core[0]) * (core[3] - core[1]) / unit / unit
+    area = netlist_area(netlist_path, library)
+    utilization = area / core_area
+    report.check("utilization", abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
+                 f"netlist {area:.1f} um2 over core {core_area:.1f} um2 is {100 * utilization:.2f}%")
+
+    placed = 0.0
+    for master, x, y, orient in layout.components.values():
+        if master in library.size:
+            width, height = library.size[master]
+            placed += width * height
+    print(f"     placed cells, taps and macros fill {100 * placed / core_area:.2f}% of the core")
+    return core, macros
+
+
+def check_macros(report, layout, library, settings, core, macros):
+    unit = layout.units
+    banks = {}
+    queues = []
+    for name, (master, x, y, orient) in macros.items():
+        match = re.search(r"(?:gen_bank\[|u_bank)([0-7])\]?[./]", plain(name))
+        if master == "fakeram_256x128":
+            queues.append(name)
+        elif master == "fakeram_256x64" and match:
+            banks[int(match.group(1))] = name
+    report.check("macro count", len(banks) == 8 and len(queues) == 1,
+                 f"{len(banks)} bank SRAMs and {len(queues)} queue")
+
+    wrong = [plain(name) for name, entry in macros.items() if entry[3] not in ("N", "FN")]
+    report.check("macro orientation", not wrong, "every macro R0 or MY" if not wrong else f"turned: {wrong}")
+
+    pairs = []
+    for pair in range(4):
+        left, right = banks.get(2 * pair), banks.get(2 * pair + 1)
+        if left is None or right is None:
+            pairs.append(f"pair {pair} incomplete")
+            continue
+        if macros[left][3] != "FN" or macros[right][3] != "N" or macros[left][1] >= macros[right][1]:
+            pairs.append(f"pair {pair} does not face its pin edges into one channel")
+    report.check("macro pairs", not pairs, "each pair's pins face its channel" if not pairs else "; ".join(pairs))
+
+    lifted = [plain(name) for name, entry in macros.items() if entry[2] != core[1]]
+    report.check("macros flush south", not lifted, "every macro on the core's south edge" if not lifted
+                 else f"not on the south edge: {lifted}")
+
+    if queues:
+        master, x, y, orient = macros[queues[0]]
+        east = x + round(library.size[master][0] * unit)
+        others = [entry[1] for name, entry in macros.items() if name != queues[0]]
+        report.check("queue at east end", orient == "N" and east == core[2] and all(other < x for other in others),
+                     f"queue R0 with its east edge at {east / unit:.3f} um, core ends at {core[2] / unit:.3f} um")
+
+    halo_x = round(float(settings.get("MACRO_ROWS_HALO_X", "0")) * unit)
+    halo_y = round(float(settings.get("MACRO_ROWS_HALO_Y", "0")) * unit)
+    keepouts = []
+    for master, x, y, orient in macros.values():
+        width, height = library.size[master]
+        keepouts.append((x - halo_x, y - halo_y, x + round(width * unit) + halo_x, y + round(height * unit) + halo_y))
+    intruders = []
+    for name, (master, x, y, orient) in layout.components.items():
+        if master in library.blocks or master not in library.size or x is None:
+            continue
+        width, height = library.size[master]
+        box = (x, y, x + round(width * unit), y + round(height * unit))
+        for keepout in keepouts:
+            if box[0] < keepout[2] and keepout[0] < box[2] and box[1] < keepout[3] and keepout[1] < box[3]:
+                intruders.append(plain(name))
+                break
+    report.check("macro keep-outs", not intruders, f"no cell within {halo_x / unit:.2f} x {halo_y / unit:.2f} um of a macro"
+                 if not intruders else f"{len(intruders)} cells inside, such as {intruders[:3]}")
+
+    short = [(x / unit, y / unit, width / unit) for x, y, width in layout.rows if width < LEAST_ROW_UM * unit]
+    report.check("row pieces", not short, f"every row piece at least {LEAST_ROW_UM} um" if not short
+                 else f"{len(short)} pieces under {LEAST_ROW_UM} um, such as {short[:3]}")
+
+
+def pin_edge(layout, box):
+    if box is None:
+        return None
+    if box[3] == layout.die[3]:
+        return "north"
+    if box[1] == layout.die[1]:
+        return "south"
+    if box[0] == layout.die[0]:
+        return "west"
+    if box[2] == layout.die[2]:
+        return "east"
+    return "inside"
+
+
+def check_pins(report, layout):
+    unit = layout.units
+    die_width = layout.die[2] - layout.die[0]
+    pins = {plain(name): entry for name, entry in layout.pins.items()}
+    unplaced = [name for name, entry in pins.items() if entry[1] is None]
+    report.check("pins placed", not unplaced, f"{len(pins)} pins" if not unplaced else f"unplaced: {unplaced[:5]}")
+
+    def middle(name):
+        box = pins[name][1]
+        return (box[0] + box[2]) / 2
+
+    problems = []
+    for lane in range(LANES):
+        centre = (2 * lane + 1) * die_width / 8
+        names = [f"lane{lane}_data[{bit}]" for bit in range(LANE_BITS)] + [f"rxclk{lane}"]
+        if any(name not in pins or pins[name][1] is None for name in names):
+            problems.append(f"lane {lane} pins missing")
+            continue
+        if any(pin_edge(layout, pins[name][1]) != "north" for name in names):
+            problems.append(f"lane {lane} not all on the north edge")
+        xs = [middle(name) for name in names[:-1]]
+        clock = middle(names[-1])
+        if xs != sorted(xs) or min(xs) < lane * die_width / 4 or max(xs) > (lane + 1) * die_width / 4:
+            problems.append(f"lane {lane} data bits out of order or outside the lane's quarter")
+        if abs(clock - centre) > 0.1 * unit or not min(xs) < clock < max(xs):
+            problems.append(f"rxclk{lane} at {clock / unit:.3f} um, not at the group centre {centre / unit:.3f} um")
+    report.check("lane pins", not problems, "lanes 0 to 3 west to east, each group centred at (2N+1)/8"
+                 if not problems else "; ".join(problems))
+
+    result = [name for name in pins if name.startswith(("res_data", "res_valid", "res_ready"))]
+    misplaced = [name for name in result if pins[name][1] is None or pin_edge(layout, pins[name][1]) != "south"
+                 or middle(name) < 0.75 * die_width]
+    report.check("result pins", len(result) == 130 and not misplaced,
+                 f"{len(result)} result pins on the south edge in its east quarter" if len(result) == 130 and not misplaced
+                 else f"{len(result)} of 130 result pins, misplaced: {misplaced[:5]}")
+
+    west = WEST_PORTS + [name for name in pins if name.startswith(("scan_in", "scan_out"))]
+    misplaced = [name for name in west if name not in pins or pin_edge(layout, pins[name][1]) != "west"]
+    report.check("west pins", not misplaced, f"{len(west)} clock, reset and scan pins on the west edge"
+                 if not misplaced else f"misplaced: {misplaced[:5]}")
+
+    high = sorted({entry[0] for entry in pins.values() if entry[0] and layer_number(entry[0]) > layer_number(TOP_LAYER)})
+    report.check("pin layers", not high, f"every pin on M1 to {TOP_LAYER}" if not high else f"pins on {high}")
+
+
+def check_layers(report, layout, settings):
+    lowest = settings.get("MIN_ROUTING_LAYER", "")
+    highest = settings.get("MAX_ROUTING_LAYER", "")
+    report.check("routing layers", highest == TOP_LAYER and 1 <= layer_number(lowest) <= layer_number(TOP_LAYER),
+                 f"signal routing {lowest} to {highest}")
+    high = sorted(layer for layer in layout.special_layers if layer_number(layer) > layer_number(TOP_LAYER))
+    report.check("grid layers", not high, f"supply wires on {sorted(layout.special_layers, key=layer_number)}"
+                 if not high else f"supply wires above {TOP_LAYER}: {high}")
+
+
+def check_scan(report, layout, library, netlist):
+    flops = [name for name, entry in layout.components.items() if library.is_scan_flop(entry[0])]
+    plain_flops = [name for name, entry in layout.components.items()
+                   if entry[0] in library.sequential and entry[0] not in library.clock_gates
+                   and not library.is_scan_flop(entry[0]) and not {"RESETN", "SETN"} & library.inputs[entry[0]]]
+    report.check("scan flops", not plain_flops, f"{len(flops)} scan flops, every flop without an asynchronous reset"
+                 if not plain_flops else f"{len(plain_flops)} plain flops, such as {[plain(n) for n in plain_flops[:3]]}")
+
+    first_stages = set()
+    for flop in flops:
+        source = netlist.source_flop(flop)
+        if source and netlist.flop_domain(source) != netlist.flop_domain(flop):
+            first_stages.add(flop)
+
+    on_chain = set()
+    problems = []
+    for chain in range(CORE_CHAINS + LANES):
+        wanted = "clk_core" if chain < CORE_CHAINS else f"rxclk{chain - CORE_CHAINS}"
+        net = netlist.port_net.get(f"scan_in[{chain}]") or netlist.port_net.get(f"scan_in\\[{chain}\\]")
+        out_port = next((name for name in layout.pins if plain(name) == f"scan_out[{chain}]"), None)
+        members = []
+        while net is not None:
+            loads = netlist.buffered_loads(net)
+            following = [inst for inst, pin in loads if pin == "SI" and inst != "PIN"]
+            if len(following) == 1 and following[0] not in on_chain and following[0] not in members:
+                members.append(following[0])
+                net = netlist.output_net(following[0])
+            elif not following and any(inst == "PIN" and pin == out_port for inst, pin in loads):
+                break
+            else:
+                problems.append(f"chain {chain} breaks after {len(members)} flops")
+                members = []
+                break
+        if not members:
+            if not problems or not problems[-1].startswith(f"chain {chain} "):
+                problems.append(f"chain {chain} is missing")
+            continue
+        on_chain.update(members)
+        domains = {netlist.flop_domain(member) for member in members}
+        if domains != {wanted}:
+            problems.append(f"chain {chain} holds {sorted(domains)}, not only {wanted}")
+        if members[-1] in first_stages:
+            problems.append(f"chain {chain} ends on the synchronizer first stage {plain(members[-1])}")
+        print(f"     chain {chain:2d} {wanted:8s} {len(members):5d} flops, last {plain(members[-1])}")
+    missing = [flop for flop in flops if flop not in on_chain]
+    if missing:
+        problems.append(f"{len(missing)} scan flops on no chain, such as {[plain(n) for n in missing[:3]]}")
+    report.check("scan chains", not problems, f"{CORE_CHAINS} core chains and {LANES} lane chains, "
+                 f"{len(first_stages)} synchronizer first stages, none at a chain's end"
+                 if not problems else "; ".join(problems))
+
+    loose = [flop for flop in flops if not netlist.reaches_port(netlist.pin_net[flop].get("SE"), "scan_en")]
+    report.check("scan enable", not loose, "scan_en drives every SE through buffers" if not loose
+                 else f"{len(loose)} SE pins not on scan_en, such as {[plain(n) for n in loose[:3]]}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Holds a placed DEF to the floorplan and scan plan.")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--platform", required=True)
+    args = parser.parse_args()
+
+    library = Library()
+    lefs = sorted(glob.glob(os.path.join(args.platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
+    lefs += [os.path.join(args.platform, "lef", name) for name in ("fakeram_256x64.lef", "fakeram_256x128.lef")]
+    libs = sorted(glob.glob(os.path.join(args.platform, "lib", "NLDM", "asap7sc7p5t_*_SS_nldm_2*.lib*")))
+    if not lefs or not libs:
+        print(f"FAIL platform: no cell views under {args.platform}")
+        return 1
+    for path in lefs:
+        library.read_lef(path)
+    for path in libs:
+        library.read_liberty(path)
+
+    settings = read_settings(args.config)
+    layout = Layout(args.def_file)
+    netlist = Netlist(layout, library)
+    report = Report()
+    core, macros = check_outline(report, layout, library, settings, args.netlist)
+    check_macros(report, layout, library, settings, core, macros)
+    check_pins(report, layout)
+    check_layers(report, layout, settings)
+    check_scan(report, layout, library, netlist)
+    print(f"floorplan check: {report.failures} failed")
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
