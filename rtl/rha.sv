@@ -1,6 +1,6 @@
 // Mannheim-RHA top with clock roots, resets, four lanes, the aligner and the core pipeline.
 module rha #(
-  parameter int EB_DEPTH = 32) (
+  parameter int EB_DEPTH = 48) (
   input  logic         clk_core,
   input  logic         core_rst_n,
   input  logic         rxclk0,
