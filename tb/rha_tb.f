@@ -1,0 +1,1 @@
+tb/rha_tb.sv
