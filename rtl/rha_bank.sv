@@ -270,9 +270,11 @@ module rha_bank (
   assign old_count = read_data[16*update_index +: 16];
   assign new_count = old_count == 16'hFFFF ? old_count : old_count + 16'd1;
 
-  always_comb begin
-    updated_word = read_data;
-    updated_word[16*update_index +: 16] = new_count;
+  // Each field is written through a constant slice. Yosys writes a variable
+  // slice on the left as a shift by a negative amount, which Verilator applies
+  // without the offset, so the new count would be lost in the netlist form.
+  for (genvar field = 0; field < 4; field++) begin : gen_update
+    assign updated_word[16*field +: 16] = update_index == field ? new_count : read_data[16*field +: 16];
   end
 
   // LOW WORD OF A FAIL CAPTURE
