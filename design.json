@@ -57,7 +57,7 @@
   "model": "model/rha_model.py",
   "macros": ["fakeram_256x64", "fakeram_256x128"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/rha_func.sdc", "constraints/rha_shift.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/rha_func.sdc"]},
   "goal": {"figure": "bench_records_per_us", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
