@@ -1,0 +1,19 @@
+Runs
+====
+
+One row per run that decided something. Slack in ps at SS (setup) and FF
+(hold); area is standard-cell area without macros.
+
+===  ==========  =================  ========  =====  ========  ========  =====  ===========  ===========================
+Run  Date        Stage reached      WNS       TNS    Hold WNS  Overflow  DRC    Area (um2)   Note
+===  ==========  =================  ========  =====  ========  ========  =====  ===========  ===========================
+001  2026-12-25  synthesis          +1 est.   0      n/a       n/a       n/a    6,245        depth sweep, EB_DEPTH 48
+002  2026-12-25  global route       +105.5    0      +9.6      0         n/a    n/a          depth 32, stock clock tree
+003  2026-12-25  RTL simulation     n/a       n/a    n/a       n/a       n/a    n/a          mutant baseline fixed
+004  2026-12-25  legal placement    +45.1     0      n/a       1         n/a    7,476        depth 48, ideal clocks
+===  ==========  =================  ========  =====  ========  ========  =====  ===========  ===========================
+
+- 001: first synthesis and the buffer depth.
+- 002: first floorplan, placement and a stock clock tree.
+- 003: the mutant check's baseline failed on the netlist form of the RTL.
+- 004: the landing checks' flow through placement on the depth-48 netlist.

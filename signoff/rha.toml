@@ -1,0 +1,53 @@
+include = ["signoff/rha.limits.toml"]
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/rha.v"
+def = "build/flow/results/asap7/rha/base/6_final.def"
+gds = "build/flow/results/asap7/rha/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/rha_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rha_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.wr_gray*", "u_lane*.rd_gray*"]
+reason = "Gray pointers of the lane buffers, one bit changing per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.overflow_toggle*", "u_lane*.u_rx_reset_sync.running_q*"]
+reason = "overflow event toggle and the report that the lane's rxclk side runs"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane*.g_entry*"]
+reason = "buffer entries are read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "lane0_rst_n", "lane1_rst_n", "lane2_rst_n", "lane3_rst_n"]
+modes = ["func"]
+reason = "outside reset pins, asserted asynchronously and released through reset synchronizers"
