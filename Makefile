@@ -11,7 +11,7 @@ SO_BUILD  := build/signoff
 .PHONY: ci test-model signoff-ci signoff-early equiv-ci model signoff signoff-full clean
 
 # LANDING CHECKS
-ci: test-model signoff-ci synth flow-placed equiv-ci signoff-early flow-check flow-check-bad flow-placed-bad
+ci: test-model signoff-ci synth flow-placed equiv-ci signoff-early flow-check flow-check-bad flow-placed-bad checks-bad-ci check-xcheck
 	@echo "ci: every landing check passed"
 
 test-model:
@@ -36,3 +36,96 @@ model:
 
 clean:
 	rm -rf build/*
+
+# PROJECT CHECKS
+# Targets that the sign-off command does not measure, on the final layout. Each
+# check prints its table and fails on a miss or on an input it cannot read.
+CHECKS_DIR    ?= build/checks
+CHECK_DEF     ?= $(RESULTS)/6_final.def
+CHECK_SPEF    ?= $(RESULTS)/6_final.spef
+# The outline is judged against the netlist that the layout was built from.
+CHECK_NETLIST ?= $(RESULTS)/1_2_yosys.v
+CHECK_THREADS ?= 2
+OPENROAD      ?= openroad
+CHECK_STA      = LAYOUT=$(CHECK_DEF) SPEF=$(CHECK_SPEF) EB_DEPTH=$(EB_DEPTH) timeout 1800 $(OPENROAD) -no_init -no_splash \
+                 -threads $(CHECK_THREADS) -exit
+SCAN_DIR      := $(CHECKS_DIR)/scan
+SCAN_NETLIST  := $(SCAN_DIR)/rha_stitched.v
+
+.PHONY: checks check-clocks check-gray check-vt check-outline check-scan check-xcheck checks-bad checks-bad-ci
+
+checks: check-clocks check-gray check-vt check-outline check-scan check-xcheck
+
+# Insertion, skew and clock-path slew in both modes at both corners.
+check-clocks:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; for mode in func shift; do for corner in slow fast; do \
+	    MODE=$$mode CORNER=$$corner $(CHECK_STA) scripts/clock_report.tcl \
+	        > $(CHECKS_DIR)/clocks_$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -v '^\[' $(CHECKS_DIR)/clocks_$${mode}_$$corner.log; \
+	done; done; exit $$status
+
+check-gray:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; for corner in slow fast; do \
+	    CORNER=$$corner $(CHECK_STA) scripts/gray_skew.tcl > $(CHECKS_DIR)/gray_$$corner.log 2>&1 || status=1; \
+	    grep -v '^\[' $(CHECKS_DIR)/gray_$$corner.log; \
+	done; exit $$status
+
+check-vt:
+	$(PYTHON) scripts/vt_share.py $(CHECK_DEF)
+
+check-outline:
+	$(PYTHON) scripts/outline.py $(CHECK_DEF) $(CHECK_NETLIST)
+
+# Chains are read from the stitched netlist of the final layout and flushed in
+# the simulator with the kit's cell models.
+check-scan: $(SIM_NETLIST_MODELS)
+	@mkdir -p $(SCAN_DIR)
+	LAYOUT=$(CHECK_DEF) NETLIST=$(SCAN_NETLIST) $(OPENROAD) -no_init -no_splash -exit scripts/scan_netlist.tcl \
+	    > $(SCAN_DIR)/netlist.log 2>&1 || { tail -n 5 $(SCAN_DIR)/netlist.log; exit 1; }
+	$(PYTHON) scripts/scan_shift.py $(SCAN_NETLIST) $(SCAN_DIR)/rha_scan_chains.svh
+	$(call SIM_NETLIST_RUN,rha_scan_tb,$(SCAN_NETLIST) tests/scan/rha_scan_tb.sv,+incdir+$(SCAN_DIR)) \
+	    > $(SCAN_DIR)/sim.log 2>&1; status=$$?; grep -v '^warning' $(SCAN_DIR)/sim.log | tail -n 15; \
+	    [ $$status -eq 0 ] && grep -q '^SCAN PASS' $(SCAN_DIR)/sim.log
+
+check-xcheck:
+	@mkdir -p $(CHECKS_DIR)
+	$(call SIM_RUN,rha_xcheck_tb,$(RTL_FILES) tests/xcheck/rha_xcheck_tb.sv,) \
+	    > $(CHECKS_DIR)/xcheck.log 2>&1; status=$$?; tail -n 4 $(CHECKS_DIR)/xcheck.log; \
+	    [ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(CHECKS_DIR)/xcheck.log
+
+# FAULTY INPUTS
+# Every check must fail on its faulty input in tests/cases, with each line that
+# the case's expected file lists. $(call expect_failure,NAME,COMMAND,EXPECTED)
+define expect_failure
+@mkdir -p $(CHECKS_DIR)/bad
+@status=0; { $(2) ; } > $(CHECKS_DIR)/bad/$(1).out 2>&1 || status=$$?; \
+    if [ $$status -eq 0 ]; then echo "$(1): the faulty input passed"; exit 1; fi; \
+    while read -r pattern; do \
+        grep -E -q -- "$$pattern" $(CHECKS_DIR)/bad/$(1).out \
+            || { echo "$(1): no line matches '$$pattern'"; exit 1; }; \
+    done < $(3); \
+    echo "$(1): the faulty input failed as expected"
+endef
+
+BAD_CLOCKS = MODE=func CORNER=slow SDC=tests/cases/clock_report/slow_branch.sdc $(CHECK_STA) scripts/clock_report.tcl
+BAD_GRAY = CORNER=slow SDC=tests/cases/gray_skew/slow_bit.sdc $(CHECK_STA) scripts/gray_skew.tcl
+BAD_OPEN_CHAIN = $(PYTHON) scripts/scan_shift.py tests/cases/scan_shift/rha_open_chain.v $(CHECKS_DIR)/bad/open_chain.svh
+BAD_STUCK_ENABLE = $(PYTHON) scripts/scan_shift.py tests/cases/scan_shift/rha_stuck_enable.v \
+                       $(CHECKS_DIR)/bad/rha_scan_chains.svh && \
+                   $(call SIM_NETLIST_RUN,rha_scan_tb,tests/cases/scan_shift/rha_stuck_enable.v tests/scan/rha_scan_tb.sv,+incdir+$(CHECKS_DIR)/bad)
+BAD_XCHECK = $(call SIM_RUN,rha_xcheck_tb,tests/cases/xcheck/rha_unreset.sv tests/xcheck/rha_xcheck_tb.sv,)
+
+# The clock and Gray bus cases need a layout with clock trees, so CI leaves them
+# to make signoff.
+checks-bad: checks-bad-ci
+	$(call expect_failure,clock_report,$(BAD_CLOCKS),tests/cases/clock_report/expected)
+	$(call expect_failure,gray_skew,$(BAD_GRAY),tests/cases/gray_skew/expected)
+
+checks-bad-ci: $(SIM_NETLIST_MODELS) $(SIM_MACRO_DIR)/fakeram_256x64.v $(SIM_MACRO_DIR)/fakeram_256x128.v
+	$(call expect_failure,vt_share,$(PYTHON) scripts/vt_share.py tests/cases/vt_share/slvt_heavy.def,tests/cases/vt_share/expected)
+	$(call expect_failure,outline,$(PYTHON) scripts/outline.py tests/cases/outline/short_strip.def tests/cases/outline/short_strip.v,tests/cases/outline/expected)
+	$(call expect_failure,open_chain,$(BAD_OPEN_CHAIN),tests/cases/scan_shift/open_chain.expected)
+	$(call expect_failure,stuck_enable,$(BAD_STUCK_ENABLE),tests/cases/scan_shift/stuck_enable.expected)
+	$(call expect_failure,xcheck,$(BAD_XCHECK),tests/cases/xcheck/expected)
