@@ -8,14 +8,26 @@ SIGNOFF   ?= signoff
 CONFIG_SO := signoff/rha.toml
 SO_BUILD  := build/signoff
 
-.PHONY: ci test-model signoff-ci signoff-early equiv-ci model signoff signoff-full clean
+.PHONY: ci test-model lint-rtl lint-rtl-bad signoff-ci signoff-early equiv-ci model signoff clean
 
 # LANDING CHECKS
-ci: test-model signoff-ci synth flow-placed equiv-ci signoff-early flow-check flow-check-bad flow-placed-bad checks-bad-ci check-xcheck
+ci: test-model lint-rtl lint-rtl-bad signoff-ci synth flow-placed equiv-ci signoff-early flow-check flow-check-bad flow-placed-bad checks-bad-ci check-xcheck
 	@echo "ci: every landing check passed"
 
 test-model:
 	$(PYTHON) -m pytest -q tests
+
+# A variable part-select on the left is written by Yosys as a negative-offset
+# select that Verilator mis-simulates, so the RTL must not hold one.
+lint-rtl:
+	$(PYTHON) scripts/lint_rtl.py
+
+lint-rtl-bad:
+	@status=0; $(PYTHON) scripts/lint_rtl.py tests/cases/lint_rtl/variable_slice.sv > build/lint_rtl_bad.out 2>&1 || status=$$?; \
+	    [ $$status -eq 1 ] || { echo "lint-rtl-bad: exit $$status, expected 1"; exit 1; }; \
+	    while read -r pattern; do grep -E -q -- "$$pattern" build/lint_rtl_bad.out \
+	        || { echo "lint-rtl-bad: no line matches '$$pattern'"; exit 1; }; done < tests/cases/lint_rtl/expected; \
+	    echo "lint-rtl-bad: the faulty input failed as expected"
 
 signoff-ci:
 	$(SIGNOFF) run $(CONFIG_SO) --only lock,design,bench,mutants --out $(SO_BUILD)/ci -j 4
@@ -29,6 +41,14 @@ equiv-ci: $(FLOW_BUILD)/placed.v
 
 signoff-early: flow-placed
 	$(SIGNOFF) run $(CONFIG_SO) --early $(FLOW_BUILD)/placed.def --out $(SO_BUILD)/early
+
+# SIGN-OFF (outside CI)
+# Every result is rebuilt from the committed files: synthesis, the layout to GDS
+# with its ECO stage, the hand-off views, the project's own checks and their
+# planted faults, then the sign-off command.
+signoff: synth flow-final flow-handoff
+	status=0; $(MAKE) -k checks checks-bad || status=1; \
+	    $(SIGNOFF) run $(CONFIG_SO) --out $(SO_BUILD)/rha -j 4 || status=1; exit $$status
 
 # PROTOCOL MODELS (outside CI)
 model:

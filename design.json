@@ -24,7 +24,7 @@
     {"port": "rxclk1", "period_ns": 1.881, "target_ns": 1.881},
     {"port": "rxclk2", "period_ns": 1.881, "target_ns": 1.881},
     {"port": "rxclk3", "period_ns": 1.881, "target_ns": 1.881},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [

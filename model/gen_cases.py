@@ -17,6 +17,8 @@ CORE_PS = 941.0
 ATTR_PROBE = 1
 ATTR_WINDOW_START = 2
 ATTR_WINDOW_END = 4
+ATTR_SCAN = 8
+SCAN_PS = 10_000
 
 # EXPECTED RECORD CLASSES
 EXACT = 0
@@ -93,6 +95,8 @@ class Case:
         self.phases = [self.rng.randrange(0, 1880) for _ in range(4)]
         self.marker_period = marker_period
         self.figures = 0
+        self.scan_words = 0
+        self.scan_expect = 0
 
         self.model = rm.RhaModel()
         self.slots = []
@@ -322,6 +326,50 @@ class Case:
         self.status(self.rng.randrange(rm.BANKS))
         self.idles(64)
 
+    # QUEUE PATH
+
+    def queued_burst(self, issue, skid=2):
+        """Send records while res_ready is low. The first `skid` fill the output skid buffer and
+        the rest pass through the FIFO and the queue, where every data bit must take both values."""
+        self.idles(40)
+        first = len(self.expect)
+        start = self.words
+        issue()
+        ones = zeros = 0
+        for entry in self.expect[first + skid:]:
+            ones |= entry.data
+            zeros |= ~entry.data & ALL_ONES
+        assert ones == ALL_ONES and zeros == ALL_ONES, f"queue bits left at one value: {ones:032x} {zeros:032x}"
+        length = self.words - start
+        self.event(EVENT_READY_LOW, param=int(length * word_ps(min(self.ppm)) + 60_000), index=start)
+        self.idles(40)
+
+    # SCAN CLOCK PHASE
+
+    def scan_phase(self, bank, physical):
+        """Last part of a run, sent on scan_clk with test_mode high. The lanes come over with
+        the backlogs of their own clocks, so lock may be lost at the first marker group and is
+        confirmed again by the third."""
+        assert self.category == EXACT and not self.maybe_locked
+        start = self.words
+        self.scan_expect = len(self.expect)
+        self.hold = True
+        self.append(rm.idle_words(), 1, ATTR_SCAN)
+        self.idles(40)
+        self.uncertain.add(FIELD_LOCK)
+        for _ in range(3):
+            self.marker()
+        self.config(bank, rm.REG_THRESH, 0)
+        self.act(bank, self.logical_for(bank, physical), repeat=2)
+        self.idles(40)
+        first = len(self.expect)
+        self.fail(bank, self.logical_for(bank, physical + 1), attr=ATTR_PROBE)
+        assert len(self.expect) == first + 1, "the probed fail capture makes no record"
+        self.idles(40)
+        self.status(bank)
+        self.idles(20)
+        self.scan_words = self.words - start
+
     # DISRUPTIONS
 
     def recovery_words(self, length_ps):
@@ -378,6 +426,46 @@ class Case:
         self.traffic(2 * words + 24)
         self.relock(0)
 
+    def single_overflow(self, lane, lead=42, stop_words=60, step_ppm=150_000):
+        """Overflow one lane in exactly one event, so that its count can be checked exactly.
+
+        The lane runs fast until it leads the last lane by `lead` words, which its buffer and
+        skid slice hold while the block stays locked. Then the last other lane stops and the
+        lockstep read stalls, so the leading lane drops consecutive words until the empty lane
+        costs the lock, and the search drains it faster than it fills. The lane holds 56 words
+        and takes about 20 more before the lock is lost, so a lead of 36 to 48 gives one event.
+        Last, the lane runs equally slow to come back in phase.
+        """
+        base = self.ppm[lane]
+        step = step_ppm * 1e-6
+        others = [other for other in range(rm.LANES) if other != lane]
+        held = max(self.skew[other] for other in others) - self.skew[lane]
+        gain = lead - held
+        assert 36 <= lead <= 48 and gain > 0, "lead outside the window that gives one event"
+        stopped = max(others, key=lambda other: (self.skew[other], other))
+        # event indices count lane 0 words, which run at the lane's own rate when it is lane 0
+        if lane == 0:
+            fast = int(gain * (1 + step) / step)
+            slow = int(gain * (1 - step) / step)
+        else:
+            fast = slow = int(gain / step)
+
+        self.quiet()
+        self.begin_loose()
+        start = self.words
+        self.event(EVENT_CLOCK_PPM, 1 << lane, base + step_ppm, index=start)
+        self.event(EVENT_CLOCK_PPM, 1 << lane, base, index=start + fast)
+        stall = start + fast + 8
+        self.event(EVENT_CLOCK_STOP, 1 << stopped, int(stop_words * word_ps(self.ppm[stopped])), index=stall)
+        recover = stall + stop_words + 24
+        self.event(EVENT_CLOCK_PPM, 1 << lane, base - step_ppm, index=recover)
+        self.event(EVENT_CLOCK_PPM, 1 << lane, base, index=recover + slow)
+        self.maybe_locked = True
+        self.model.count_overflow(lane)
+        self.model.lock_losses = min(0xFF, self.model.lock_losses + 1)
+        self.traffic(recover + slow + 24 - start)
+        self.relock(0)
+
     # OUTPUT
 
     def setup_values(self):
@@ -398,12 +486,14 @@ class Case:
             (200_000, "stream start ps"),
             (self.watchdog(), "watchdog ns"),
             (self.figures, "figures"),
+            (self.scan_expect, "expected records before the scan clock phase"),
         ]
         return values
 
     def watchdog(self):
-        stream_ns = self.words * word_ps(min(self.ppm)) / 1000
-        return int(stream_ns * 1.3 + 20_000)
+        stream_ns = (self.words - self.scan_words) * word_ps(min(self.ppm)) / 1000
+        scan_ns = self.scan_words * SCAN_PS / 1000
+        return int((stream_ns + scan_ns) * 1.3 + 20_000)
 
     def write(self, root):
         folder = root / self.name
@@ -562,7 +652,8 @@ def run_rows():
 
 
 def run_saturate():
-    # 65,545 activations of one row: the count stops at 16'hFFFF (interface Counter banks).
+    # 65,545 activations of one row: the count stops at 16'hFFFF (interface Counter banks), and
+    # records with the saturated counts pass through the correlation queue.
     case = Case("saturate", 14, ppm=-300, skew=(0, 1, 0, 2), jitter_ps=10)
     case.set_bank(6, thresh=0)
     case.start()
@@ -580,6 +671,27 @@ def run_saturate():
     case.act(6, 700, repeat=10)
     case.fail(6, 702)
     case.fail(6, 698)
+
+    # Records through the queue with every data bit at 1 and at 0: saturated counts in each
+    # neighbor field, two banks and rows of complementary bits, both record types, and fail tags
+    # and status echoes on each side of the identifier wrap.
+    case.config(1, rm.REG_THRESH, 0)
+    case.act(1, 321)
+    case.next_ident = 0xFFF8
+
+    def burst():
+        case.fail(6, 701)
+        case.fail(6, 701)
+        case.status(6)
+        for row in (698, 699, 701, 702):
+            case.fail(6, row)
+        case.fail(1, 320)
+        case.fail(6, 698)
+        case.fail(1, 320)
+        case.fail(6, 702)
+        case.status(1)
+
+    case.queued_burst(burst)
     case.refresh(1 << 6)
     case.config(6, rm.REG_THRESH, 0)
     case.act(6, 700)
@@ -855,8 +967,9 @@ def run_align():
 
 def run_lanes():
     # A forced overflow on one lane (review R2), the overflow count across a later lane reset
-    # (review R8), a recovered clock paused for 100 word times without a reset, and a lane reset
-    # while its clock is stopped (review R7).
+    # (review R8), a recovered clock paused for 100 word times without a reset, a lane reset
+    # while its clock is stopped (review R7), one overflow event on every lane, and a last part
+    # with test_mode high in which scan_clk clocks every domain.
     case = Case("lanes", 20, ppm=-300, skew=(2, 5, 0, 3), jitter_ps=15, marker_period=256)
     random_configs(case)
     case.start()
@@ -872,7 +985,13 @@ def run_lanes():
     case.traffic(100)
     case.clock_stop(2, 150, reset_ps=20_000)
     case.traffic(200)
+
+    # one overflow event per lane, counted exactly
+    for lane in range(rm.LANES):
+        case.single_overflow(lane)
+        case.traffic(100)
     case.finish()
+    case.scan_phase(5, 400)
     return case
 
 

@@ -22,8 +22,8 @@ def strip(text):
 
 def constants(text):
     names = set()
-    for match in re.finditer(r"\b(?:parameter|localparam)\b([^;]*)", text):
-        for part in split_top(match.group(1)):
+    for match in re.finditer(r"\b(?:parameter|localparam)\b", text):
+        for part in split_top(declaration(text, match.end())):
             left = part.split("=")[0]
             words = IDENTIFIER.findall(left)
             if words:
@@ -36,6 +36,22 @@ def constants(text):
             if words:
                 names.add(words[0])
     return names
+
+
+def declaration(text, offset):
+    """Text of a declaration, up to its semicolon or the parenthesis that closes it."""
+    depth = 0
+    for position in range(offset, len(text)):
+        char = text[position]
+        if char in "([{":
+            depth += 1
+        elif char in ")]}":
+            if depth == 0:
+                return text[offset:position]
+            depth -= 1
+        elif char == ";" and depth == 0:
+            return text[offset:position]
+    return text[offset:]
 
 
 def split_top(text):
@@ -82,7 +98,7 @@ def statement_start(text, offset):
                 return False
             depth -= 1
         elif depth == 0:
-            if char in ";":
+            if char == ";":
                 return True
             if char == ":" and text[position - 1:position + 1] not in ("+:", "-:"):
                 return True

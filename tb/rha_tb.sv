@@ -10,8 +10,8 @@ module rha_tb;
   localparam real NOMINAL_WORD_NS = 1000.0 / 531.25;
   localparam real LAUNCH_NS = 0.3;           // lane data change after its rxclk edge
   localparam real READY_NS = 0.05;           // res_ready change after the clk_core edge
+  localparam real SCAN_PERIOD_NS = 10.0;
   localparam int ERROR_LIMIT = 20;
-  localparam int LATENCY_LIMIT = 20;         // 14 core cycles plus 6 for the lane crossing
   localparam logic [31:0] MARKER = 32'hB5A3_C01E;
   localparam logic [31:0] IDLE = 32'h1D1E_0000;
 
@@ -80,7 +80,9 @@ module rha_tb;
   logic [287:0] expected [EXPECTED_DEPTH];
   logic [127:0] events [EVENT_DEPTH];
   int stream_count;
+  int functional_count;                     // stream entries before the scan clock phase
   int expected_count;
+  int functional_expected;
   int event_count;
   bit loaded = 1'b0;
   real core_period_ns = 0.941;
@@ -108,6 +110,13 @@ module rha_tb;
       $readmemh({folder, "expected.hex"}, expected);
     $readmemh({folder, "events.hex"}, events);
     void'($urandom(setup[3]));
+    functional_count = stream_count;
+    for (int entry = 0; entry < stream_count; entry++)
+      if (stream[entry][155]) begin
+        functional_count = entry;
+        break;
+      end
+    functional_expected = functional_count < stream_count ? int'(setup[23]) : expected_count;
     $display("case %s: %0d stream entries, %0d expected records, %0d events, clk_core %0.4f ns",
              test, stream_count, expected_count, event_count, core_period_ns);
     loaded = 1'b1;
@@ -165,7 +174,9 @@ module rha_tb;
   real lane_stop_until_ns [4];
   int lane_words [4] = '{default: -1};      // stream index launched last
   bit lane_done [4] = '{default: 1'b0};
+  bit scan_phase = 1'b0;
   real probe_capture_ns [4];
+  real probe_period_ns [4];
   bit probe_armed [4] = '{default: 1'b0};
   bit probe_pending [4] = '{default: 1'b0};
   logic [15:0] probe_ident;
@@ -210,6 +221,7 @@ module rha_tb;
         if (probe_pending[lane]) begin
           probe_pending[lane] = 1'b0;
           probe_capture_ns[lane] = $realtime;
+          probe_period_ns[lane] = lane_period_ns[lane];
           probe_armed[lane] = 1'b1;
         end
 
@@ -218,7 +230,7 @@ module rha_tb;
         if (start_tick < 0 && $realtime * 1000.0 >= real'(setup[20]))
           start_tick = ticks + int'(setup[12 + lane]);
         if (start_tick >= 0 && ticks >= start_tick) begin
-          if (entry < stream_count) begin
+          if (entry < functional_count) begin
             if (repeats == 0) begin
               slot = stream[entry];
               repeats = int'(slot[151:132]);
@@ -257,13 +269,20 @@ module rha_tb;
         end
 
         #(LAUNCH_NS);
-        lane_data[lane] = word;
+        if (!scan_phase)
+          lane_data[lane] = word;
         #(lane_period_ns[lane] / 2.0 - LAUNCH_NS);
         rxclk[lane] = 1'b0;
         edge_ns += lane_period_ns[lane];
       end
     end
   end
+
+  // PORT CLOCK
+  // The port is timed by the design's own clock root, which test_mode switches to scan_clk.
+  logic port_clock;
+
+  assign port_clock = test_mode ? scan_clk : clk_core;
 
   // RESULT PORT READY
   int ready_rate;
@@ -273,7 +292,7 @@ module rha_tb;
     wait (loaded);
     ready_rate = int'(setup[17]);
     forever begin
-      @(posedge clk_core);
+      @(posedge port_clock);
       #(READY_NS);
       res_ready = $realtime >= ready_low_until_ns && $urandom_range(999) < ready_rate;
     end
@@ -509,20 +528,51 @@ module rha_tb;
   real valid_since_ns = 0.0;
   real previous_edge_ns = 0.0;
 
+  // An isolated fail capture reaches the port 11 core cycles after the core side reads it
+  // from the lane buffers (interface, Throughput and latency), so res_valid rises on the tenth
+  // clk_core edge after that read. Before the read the pins add one rxclk period to write the
+  // buffer entry, up to one core cycle to the first clk_core edge after the write, and two
+  // edges for the pointer synchronizer and the read. The queue path adds at least two cycles.
+  // With test_mode high every domain runs on scan_clk, so the same count gives exactly 14 whole
+  // scan_clk cycles, plus the words that each lane buffer brought over from the functional
+  // clocks. One clock on both sides of a buffer never drains them, and the skew limit keeps
+  // them to 8.
   task automatic measure_latency();
     real arrival_ns;
+    real bound_ns;
+    real cycle_ns;
+    real cycles_real;
+    int last;
     int cycles;
-    arrival_ns = probe_capture_ns[0];
+    last = 0;
     for (int lane = 1; lane < 4; lane++)
-      if (probe_capture_ns[lane] > arrival_ns)
-        arrival_ns = probe_capture_ns[lane];
-    cycles = int'($ceil((valid_since_ns - arrival_ns) / core_period_ns - 0.01));
-    $display("fail capture %0d: res_valid %0d core cycles after the last lane's capture edge",
-             probe_ident, cycles);
-    if (cycles > latency_worst)
-      latency_worst = cycles;
-    if (cycles > LATENCY_LIMIT)
-      fail($sformatf("fail-capture latency %0d core cycles, limit %0d", cycles, LATENCY_LIMIT));
+      if (probe_capture_ns[lane] > probe_capture_ns[last])
+        last = lane;
+    arrival_ns = probe_capture_ns[last];
+    cycle_ns = scan_phase ? SCAN_PERIOD_NS : core_period_ns;
+    bound_ns = probe_period_ns[last] + 13.0 * cycle_ns;
+    cycles_real = (valid_since_ns - arrival_ns) / cycle_ns;
+    if (scan_phase)
+      $display("fail capture %0d: res_valid %0.3f scan_clk cycles after the lane words' capture edge",
+               probe_ident, cycles_real);
+    else
+      $display("fail capture %0d: res_valid %0.3f core cycles after the last lane's capture edge",
+               probe_ident, cycles_real);
+    if (scan_phase) begin
+      cycles = int'($floor(cycles_real + 0.5));
+      if (cycles_real - real'(cycles) > 0.001 || real'(cycles) - cycles_real > 0.001
+          || cycles < 14 || cycles > 14 + 8)
+        fail($sformatf("fail capture %0d reached the port %0.3f scan_clk cycles after its lane words, expected 14 to 22 whole cycles",
+                       probe_ident, cycles_real));
+    end else begin
+      bound_ns += 2.0 * real'(setup[16]) / 1000.0 + 0.002;
+      cycles = int'($ceil(cycles_real - 0.01));
+      if (cycles > latency_worst)
+        latency_worst = cycles;
+      if (valid_since_ns - arrival_ns > bound_ns)
+        fail($sformatf("fail capture %0d reached the port %0.3f ns after its last lane word, bound %0.3f ns",
+                       probe_ident, valid_since_ns - arrival_ns, bound_ns));
+    end
     for (int lane = 0; lane < 4; lane++)
       probe_armed[lane] = 1'b0;
   endtask
@@ -533,7 +583,7 @@ module rha_tb;
   logic [127:0] held_data;
   int reset_edges = 0;
 
-  always @(posedge clk_core) begin
+  always @(posedge port_clock) begin
     if (!core_rst_n) begin
       reset_edges++;
       holding = 1'b0;
@@ -572,10 +622,94 @@ module rha_tb;
     previous_edge_ns = $realtime;
   end
 
+  // SCAN CLOCK PHASE
+  // test_mode rises while clk_core and scan_clk are both low, so no clock root sees a false
+  // edge. From then on every domain must run on scan_clk alone while clk_core and the rxclks
+  // go on at their own rates, so res_valid and res_data may change only on a scan_clk edge.
+  real scan_edge_ns = -1.0;
+  int scan_changes = 0;
+
+  always @(posedge scan_clk)
+    scan_edge_ns = $realtime;
+
+  always @(res_valid or res_data)
+    if (test_mode) begin
+      scan_changes++;
+      if ($realtime - scan_edge_ns > 0.001)
+        fail($sformatf("result port changed %0.3f ns after the last scan_clk edge with test_mode high",
+                       $realtime - scan_edge_ns));
+    end
+
+  task automatic run_scan_phase();
+    logic [159:0] slot;
+    int repeats;
+    bit probe_next;
+
+    @(negedge clk_core);
+    scan_phase = 1'b1;
+    for (int lane = 0; lane < 4; lane++)
+      lane_data[lane] = {1'b1, IDLE};
+    #(0.1);
+    test_mode = 1'b1;
+    fork
+      forever begin
+        #(SCAN_PERIOD_NS / 2.0);
+        scan_clk = ~scan_clk;
+      end
+    join_none
+
+    // every lane sends the same slot on each scan_clk edge
+    probe_next = 1'b0;
+    for (int entry = functional_count; entry < stream_count; entry++) begin
+      slot = stream[entry];
+      repeats = int'(slot[151:132]);
+      for (int count = 0; count < repeats; count++) begin
+        @(posedge scan_clk);
+        if (probe_next) begin
+          for (int lane = 0; lane < 4; lane++) begin
+            probe_capture_ns[lane] = $realtime;
+            probe_period_ns[lane] = SCAN_PERIOD_NS;
+            probe_armed[lane] = 1'b1;
+          end
+          probe_next = 1'b0;
+        end
+        if (slot[152] && count == 0) begin
+          probe_next = 1'b1;
+          probe_ident = slot[33 +: 32] >> 16;
+        end
+        #(LAUNCH_NS);
+        for (int lane = 0; lane < 4; lane++)
+          lane_data[lane] = slot[33 * lane +: 33];
+      end
+    end
+    @(posedge scan_clk);
+    #(LAUNCH_NS);
+    for (int lane = 0; lane < 4; lane++)
+      lane_data[lane] = {1'b1, IDLE};
+
+    last_transfer_ns = $realtime;
+    while ($realtime - last_transfer_ns < 40.0 * SCAN_PERIOD_NS || res_valid === 1'b1)
+      @(posedge scan_clk);
+    if (scan_changes == 0)
+      fail("the result port never changed with test_mode high");
+  endtask
+
   // END OF RUN
+  task automatic check_arrived(int last);
+    logic [287:0] entry;
+    for (int look = pointer; look < last; look++) begin
+      entry = expected[look];
+      if (entry[257:256] == EXACT)
+        fail($sformatf("record %0d never arrived: %s", look, describe(entry[127:0])));
+      else if (entry[257:256] == DROPPABLE)
+        skipped++;
+    end
+    if (pointer < last)
+      pointer = last;
+  endtask
+
   initial begin
     real quiet_ns;
-    logic [287:0] entry;
     int records_per_us;
     wait (loaded);
     wait (lane_done[0] && lane_done[1] && lane_done[2] && lane_done[3]);
@@ -583,13 +717,11 @@ module rha_tb;
     quiet_ns = 400.0 * core_period_ns;
     while ($realtime - last_transfer_ns < quiet_ns || res_valid === 1'b1)
       @(posedge clk_core);
+    check_arrived(functional_expected);
 
-    for (int look = pointer; look < expected_count; look++) begin
-      entry = expected[look];
-      if (entry[257:256] == EXACT)
-        fail($sformatf("record %0d never arrived: %s", look, describe(entry[127:0])));
-      else if (entry[257:256] == DROPPABLE)
-        skipped++;
+    if (functional_count < stream_count) begin
+      run_scan_phase();
+      check_arrived(expected_count);
     end
 
     $display("received %0d records, %0d dropped records skipped, %0d core resets", received,

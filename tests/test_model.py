@@ -3,6 +3,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "model"))
 
+import gen_cases as gc
 import rha_model as rm
 
 
@@ -168,3 +169,54 @@ def test_mismatched_marker_loses_lock():
     model.slot(corrupt)
     assert model.state == rm.SEARCH
     assert model.lock_losses == 1
+
+
+# STATUS COUNTERS
+
+def test_status_record_places_and_saturates_lane_overflows():
+    model = locked_model()
+    for lane in range(rm.LANES):
+        model.count_overflow(lane, events=lane + 1)
+    model.count_overflow(3, events=300)
+    [result] = feed(model, rm.configuration(0, 7, 0, status=True, ident=1))
+    overflows = [rm.field(result.value, 39 + 8 * lane, 32 + 8 * lane) for lane in range(rm.LANES)]
+    assert overflows == [1, 2, 3, 0xFF]
+
+
+# CASE GENERATOR
+
+def lead_words(case, lane, events):
+    """Words that a lane gains on the others over its rate steps, counted from the events."""
+    steps = sorted((index, param) for kind, target, _, index, _, param in events
+                   if kind == gc.EVENT_CLOCK_PPM and target == 1 << lane)
+    lead = 0.0
+    for (index, ppm), (following, _) in zip(steps, steps[1:]):
+        rate = (1 + ppm * 1e-6) / (1 + case.ppm[lane] * 1e-6)
+        words = following - index
+        lead += words * (1 - 1 / rate) if lane == 0 else words * (rate - 1)
+    return lead
+
+
+def test_single_overflow_returns_every_lane_to_its_phase():
+    for lane in range(rm.LANES):
+        case = gc.Case("single", 5, ppm=-300, skew=(2, 5, 0, 3), marker_period=256)
+        case.start()
+        case.traffic(100)
+        before = len(case.events)
+        case.single_overflow(lane)
+        events = case.events[before:]
+        assert abs(lead_words(case, lane, events)) < 1.0
+        stops = [target for kind, target, *_ in events if kind == gc.EVENT_CLOCK_STOP]
+        assert len(stops) == 1 and stops[0] != 1 << lane
+        assert case.model.overflow == [int(other == lane) for other in range(rm.LANES)]
+
+
+def test_scan_phase_closes_the_lanes_run():
+    case = gc.run_lanes()
+    first = [index for index, slot in enumerate(case.slots) if slot[2] & gc.ATTR_SCAN]
+    assert len(first) == 1
+    scan_slots = case.slots[first[0]:]
+    assert sum(slot[1] for slot in scan_slots) == case.scan_words
+    assert sum(1 for slot in scan_slots if slot[2] & gc.ATTR_PROBE) == 1
+    kinds = [entry.status for entry in case.expect[case.scan_expect:]]
+    assert kinds == [False, True]
