@@ -23,6 +23,7 @@ lint-rtl:
 	$(PYTHON) scripts/lint_rtl.py
 
 lint-rtl-bad:
+	@mkdir -p build
 	@status=0; $(PYTHON) scripts/lint_rtl.py tests/cases/lint_rtl/variable_slice.sv > build/lint_rtl_bad.out 2>&1 || status=$$?; \
 	    [ $$status -eq 1 ] || { echo "lint-rtl-bad: exit $$status, expected 1"; exit 1; }; \
 	    while read -r pattern; do grep -E -q -- "$$pattern" build/lint_rtl_bad.out \

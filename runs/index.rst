@@ -11,9 +11,11 @@ Run  Date        Stage reached      WNS       TNS    Hold WNS  Overflow  DRC    
 002  2026-12-25  global route       +105.5    0      +9.6      0         n/a    n/a          depth 32, stock clock tree
 003  2026-12-25  RTL simulation     n/a       n/a    n/a       n/a       n/a    n/a          mutant baseline fixed
 004  2026-12-25  legal placement    +45.1     0      n/a       1         n/a    7,476        depth 48, ideal clocks
+005  2026-12-25  GDS, sign-off      +123.7    0      -5.5      0         0      7,748        first whole sign-off
 ===  ==========  =================  ========  =====  ========  ========  =====  ===========  ===========================
 
 - 001: first synthesis and the buffer depth.
 - 002: first floorplan, placement and a stock clock tree.
 - 003: the mutant check's baseline failed on the netlist form of the RTL.
 - 004: the landing checks' flow through placement on the depth-48 netlist.
+- 005: first whole sign-off run on a routed layout.
