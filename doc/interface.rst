@@ -11,23 +11,23 @@ and clocking is in the specification.
 Ports
 -----
 
-=================  =====  =====  ==========  ==========================================
-Port               Dir    Width  Clock       Use
-=================  =====  =====  ==========  ==========================================
-``clk_core``       in     1                  core clock, 1.0625 GHz (0.941 ns)
-``core_rst_n``     in     1      async       core reset, active low
-``rxclk0..3``      in     1                  recovered clock of lane N, 531.25 MHz +/-300 ppm
-``lane0..3_data``  in     33     rxclkN      lane word, bit 32 is the control flag
-``lane0..3_rst_n`` in     1      async       lane N reset, active low
-``res_data``       out    128    clk_core    result record
-``res_valid``      out    1      clk_core    result record valid
-``res_ready``      in     1      clk_core    result port ready
-``scan_clk``       in     1                  scan shift clock, 100 MHz
-``test_mode``      in     1      static      selects ``scan_clk`` at every clock root
-``scan_en``        in     1      scan_clk    shift enable
-``scan_in``        in     12     scan_clk    one bit per scan chain
-``scan_out``       out    12     scan_clk    one bit per scan chain
-=================  =====  =====  ==========  ==========================================
+====================  =====  =====  ==========  ================================================
+Port                  Dir    Width  Clock       Use
+====================  =====  =====  ==========  ================================================
+``clk_core``          in     1                  core clock, 1.0625 GHz (0.941 ns)
+``core_rst_n``        in     1      async       core reset, active low
+``rxclk0..3``         in     1                  recovered clock of lane N, 531.25 MHz +/-300 ppm
+``lane0..3_data``     in     33     rxclkN      lane word, bit 32 is the control flag
+``lane0..3_rst_n``    in     1      async       lane N reset, active low
+``res_data``          out    128    clk_core    result record
+``res_valid``         out    1      clk_core    result record valid
+``res_ready``         in     1      clk_core    result port ready
+``scan_clk``          in     1                  scan shift clock, 100 MHz
+``test_mode``         in     1      static      selects ``scan_clk`` at every clock root
+``scan_en``           in     1      scan_clk    shift enable
+``scan_in``           in     12     scan_clk    one bit per scan chain
+``scan_out``          out    12     scan_clk    one bit per scan chain
+====================  =====  =====  ==========  ================================================
 
 In functional mode ``test_mode`` and ``scan_en`` are low. Lane inputs are
 valid from 0.1 ns to 0.8 ns after the rising edge of their rxclk at the pin.
@@ -44,13 +44,13 @@ Lane words
 Each lane delivers one 33-bit word on every rising edge of its rxclk. Bit 32
 is the control flag and bits 31:0 are data.
 
-===========  ==========================  ===================================
+============  ==========================  ===================================
 Control flag  Data                        Meaning
-===========  ==========================  ===================================
+============  ==========================  ===================================
 0             any                         part of a record
 1             ``32'hB5A3_C01E``           alignment marker
 1             any other value             idle
-===========  ==========================  ===================================
+============  ==========================  ===================================
 
 A record occupies one word slot on all four lanes. Lane N carries record bits
 32N+31 down to 32N. The control flags of the four words of a slot must agree.
@@ -69,8 +69,9 @@ Alignment and lock
 After reset the block searches for alignment. Each lane discards words until
 a marker reaches the head of its buffer and holds it there. When all four
 lanes hold a marker, the block drops the markers and is in provisional lock.
-A marker that waits more than 24 core cycles without the other three is
-discarded, and that lane searches on.
+A held marker is dropped at the end of its 25th core cycle at the head if the
+other three have not joined it, and that lane searches on. A group that
+completes in that 25th cycle is still taken.
 
 In provisional lock the lanes are read in lockstep and every record is
 discarded. The next slot whose four control flags are set with the marker code
@@ -83,13 +84,15 @@ Provisional and confirmed lock are lost, and the search restarts, when:
 - a slot has the marker code on some lanes and not on the others,
 - the block reads a word that follows a word lost to a full buffer,
 - a lane is in reset,
-- one lane stays empty for 32 core cycles while another lane holds words.
+- a lane's skid slice in the aligner is empty while another lane's slice
+  holds a word, at the end of the 32nd such core cycle.
 
 The last rule catches a recovered clock that stops without a lane reset. A
 stop shorter than 32 core cycles, or a lane that loses words without an
 overflow, is found by the next marker group, and the records between may be
-misassembled. Each loss of lock adds one to the lock-loss counter. Records
-that are in the pipeline when lock is lost are processed.
+misassembled. A loss of lock adds one to the lock-loss counter only when it
+ends provisional or confirmed lock, so a lane reset during the search adds
+nothing. Records that are in the pipeline when lock is lost are processed.
 
 Records
 -------
@@ -97,15 +100,15 @@ Records
 Bits 1:0 give the kind, bits 4:2 the counter bank and bits 14:5 the logical
 row. Fields not listed are ignored.
 
-=============  =====  ===========================================================
-Kind           1:0    Fields
-=============  =====  ===========================================================
-activation     0      bank, logical row
-fail capture   1      bank, logical row, fail tag in 63:32
-refresh window 2      bank mask in 23:16 (bit 16 is bank 0)
-configuration  3      bank, register select in 7:5, status request in 8,
-                      write data in 127:64
-=============  =====  ===========================================================
+==============  =====  ===========================================================
+Kind            1:0    Fields
+==============  =====  ===========================================================
+activation      0      bank, logical row
+fail capture    1      bank, logical row, fail tag in 63:32
+refresh window  2      bank mask in 23:16 (bit 16 is bank 0)
+configuration   3      bank, register select in 7:5, status request in 8,
+                       write data in 127:64
+==============  =====  ===========================================================
 
 Configuration registers
 -----------------------
@@ -196,7 +199,9 @@ The status counters saturate at their largest value and are cleared only by
 ``core_rst_n``. An overflow event is one or more consecutive words that a
 lane drops because its buffer is full. A record is dropped when it finds the
 correlation queue and the FIFO ahead of it full. A status record takes its
-figures when it is built, so they include every earlier drop and not its own.
+figures when it is built, 7 core cycles after the core accepts the packet
+(cycle 10 of the count in Throughput and latency). They include every event
+counted up to that cycle, every earlier drop and not its own.
 
 Ordering
 --------
@@ -245,6 +250,19 @@ its single port, so the queue path carries at most one record every second
 core cycle. A backlog then drains at the difference between that and the rate
 of new result records.
 
+=====================================  =========================================
+Case                                   Outcome
+=====================================  =========================================
+``res_ready`` held low                 262 records are stored (256 in the queue,
+                                       4 in the FIFO, 2 in the output skid
+                                       buffer), and the next one is dropped
+``res_ready`` high, records arriving   the first drop can come when 258 to 262
+faster than the port drains            records wait
+a long burst of one result record per  the queue takes only writes, so
+core cycle                             ``res_valid`` can go low in the middle of
+                                       the burst with ``res_ready`` high
+=====================================  =========================================
+
 A fail capture that meets no contention reaches the port 11 core cycles
 after the core side reads its words from the lane buffers, within the limit
 of 14.
@@ -255,9 +273,9 @@ Resets
 =================  =============================================  ===============
 Reset              Clears                                         Minimum length
 =================  =============================================  ===============
-``laneN_rst_n``    lane N's buffer on both clocks, its wire       8 ns
-                   stages and skid slice, its credits and its
-                   status synchronizers; lock
+``laneN_rst_n``    lane N's buffer on both clocks, its output     8 ns
+                   register and skid slice, its credits and its
+                   overflow events, and lock
 ``core_rst_n``     the core pipeline, the counters, the status    8 ns
                    counters, the queue and the write side of
                    every lane buffer
@@ -283,3 +301,21 @@ synchronous to their clock.
 - While the core is in reset ``res_valid`` is low and the lanes drop their
   words. After ``core_rst_n`` rises the block searches for alignment.
 - With ``test_mode`` high every synchronized reset is held released.
+
+Disruptions
+-----------
+
+A disruption is a lane or core reset, a stopped recovered clock, a buffer
+overflow or a slot that breaks lock.
+
+==================================  ===========================================
+Case                                Outcome
+==================================  ===========================================
+words sent while a recovered clock  lost, not delayed
+is stopped
+records from 64 words before to 16  may pass or be lost. A record that passes
+words after a disruption            is never misassembled
+records after lock returns          exact again once two marker groups have
+                                    locked, every bank has been refreshed and
+                                    the configuration has been written again
+==================================  ===========================================
