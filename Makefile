@@ -31,7 +31,7 @@ lint-rtl-bad:
 	    echo "lint-rtl-bad: the faulty input failed as expected"
 
 signoff-ci:
-	$(SIGNOFF) run $(CONFIG_SO) --only lock,design,bench,mutants --out $(SO_BUILD)/ci -j 4
+	$(SIGNOFF) run $(CONFIG_SO) --only lock,design,bench,mutants,coverage --out $(SO_BUILD)/ci -j 4
 
 # The placed netlist, with the scan chains stitched, for the equivalence check.
 $(FLOW_BUILD)/placed.v: $(FLOW_BUILD)/placed.def flow/write_placed_netlist.tcl

@@ -1,4 +1,4 @@
-include = ["signoff/rha.limits.toml"]
+include = ["signoff/rha.limits.toml", "signoff/rha_power.toml"]
 design = "design.json"
 patience = 3
 
@@ -51,3 +51,10 @@ scheme = "reset"
 from = ["core_rst_n", "lane0_rst_n", "lane1_rst_n", "lane2_rst_n", "lane3_rst_n"]
 modes = ["func"]
 reason = "outside reset pins, asserted asynchronously and released through reset synchronizers"
+
+# GENERATED VIEWS
+# The power feed points are written by the floorplan stage; the committed copy
+# must equal the one just built.
+[[rebuilt]]
+committed = "signoff/rha_power.toml"
+built = "build/flow/reports/asap7/rha/base/power_sources.toml"
