@@ -158,3 +158,29 @@ sim-tb: $(SIM_MACRO_DIR)/fakeram_256x64.v $(SIM_MACRO_DIR)/fakeram_256x128.v
 $(SIM_NETLIST_MODELS): $(SYNTH_DIR)/inputs.sha256
 	$(SYNTH) models $(addprefix --lib ,$(filter-out %fakeram_256x64.lib %fakeram_256x128.lib,$(EQUIV_LIBRARIES))) -o $@ \
 	    > $(SYNTH_DIR)/models.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/models.log; exit 1; }
+
+# UNIT BENCHES AND THE PLANTED BENCH FAULT
+# The front end's and the core's own benches, and the top-level bench on its
+# deliberately wrong case, which must fail.
+UNIT_FRONT_FILES := rtl/rha_sync.sv rtl/rha_reset_sync.sv rtl/rha_clock_gate.sv rtl/rha_lane.sv rtl/rha_align.sv \
+                    tests/unit/rha_front_tb.sv
+UNIT_CORE_FILES := rtl/rha_core.sv rtl/rha_decode.sv rtl/rha_dispatch.sv rtl/rha_bank.sv rtl/rha_collect.sv \
+                   rtl/rha_status.sv rtl/rha_sram_256x64.sv rtl/rha_sram_256x128.sv rtl/rha_clock_gate.sv \
+                   tests/unit/rha_core_tb.sv
+
+.PHONY: unit-benches bench-bad
+
+unit-benches: $(SIM_MACRO_DIR)/fakeram_256x64.v $(SIM_MACRO_DIR)/fakeram_256x128.v
+	@mkdir -p $(SIM_LOG_DIR)
+	$(call SIM_RUN,rha_front_tb,--timescale 1ns/1ps $(UNIT_FRONT_FILES),) > $(SIM_LOG_DIR)/unit_front.log 2>&1; \
+	    status=$$?; tail -n 2 $(SIM_LOG_DIR)/unit_front.log; \
+	    [ $$status -eq 0 ] && grep -q '^PASS rha_front_tb' $(SIM_LOG_DIR)/unit_front.log
+	$(call SIM_RUN,rha_core_tb,--timescale 1ns/1ps $(UNIT_CORE_FILES),+test=all +seed=1) > $(SIM_LOG_DIR)/unit_core.log 2>&1; \
+	    status=$$?; tail -n 2 $(SIM_LOG_DIR)/unit_core.log; \
+	    [ $$status -eq 0 ] && [ "$$(tail -n 1 $(SIM_LOG_DIR)/unit_core.log)" = "BENCH PASS" ]
+
+bench-bad:
+	@mkdir -p $(SIM_LOG_DIR)
+	@if $(MAKE) --no-print-directory sim-tb TB_TEST=bad_count > $(SIM_LOG_DIR)/bad_count.out 2>&1; then \
+	    echo "bench-bad: the wrong case passed"; exit 1; fi
+	@grep -q 'BENCH FAIL' $(SIM_LOG_DIR)/bad_count.log && echo "bench-bad: the wrong case failed as expected"
