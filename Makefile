@@ -11,7 +11,7 @@ SO_BUILD  := build/signoff
 .PHONY: ci test-model lint-rtl lint-rtl-bad signoff-ci signoff-early equiv-ci model signoff clean
 
 # LANDING CHECKS
-ci: test-model lint-rtl lint-rtl-bad signoff-ci synth flow-placed equiv-ci signoff-early flow-check flow-check-bad flow-placed-bad checks-bad-ci check-xcheck
+ci: test-model lint-rtl lint-rtl-bad signoff-ci synth flow-placed equiv-ci signoff-early flow-check flow-check-bad flow-placed-bad checks-bad-ci check-xcheck unit-benches bench-bad
 	@echo "ci: every landing check passed"
 
 test-model:
