@@ -53,7 +53,8 @@ signoff: synth flow-final flow-handoff
 
 # PROTOCOL MODELS (outside CI)
 model:
-	bash model/murphi/run.sh build/model
+	command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }
+	MODEL_OUT=$(CURDIR)/build/model bash model/murphi/run.sh
 
 clean:
 	rm -rf build/*
