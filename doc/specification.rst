@@ -240,8 +240,17 @@ arrives inside the 12.5-word hold window the aligner pairs the two. The next
 marker group is then displaced by the same period, so it confirms the wrong
 lock. Markers must therefore be more than 8 + 12.5 = 20.5 words apart. With
 markers every 12 words and lane 1 ahead by 8, lane 1's marker k+1 comes 4
-words after lane 0's marker k, well inside the window. We require 64 words,
-more than three times the bound.
+words after lane 0's marker k, well inside the window.
+
+The alignment model found that this bound is not enough after a loss of
+lock. A lane that stops while the others run leaves them with words already
+buffered when the empty rule drops lock, and they hold their next marker at
+once, while the stopped lane may restart up to a skew earlier. The spacing
+must then exceed the skew twice over plus half the hold window and half the
+empty window: 8 + 12.5 + 16 + 8 = 44.5 words. We require 64 words, which
+leaves 19 words over that bound. A backlog already buffered when lock drops
+adds to the sum, so a later change that deepens the skid slices or lengthens
+either window must repeat this sum.
 
 The upper bound comes from same-bank traffic. At +300 ppm one bank needs one
 free slot per 3,333 words. A marker every 2,048 words gives more than that, and
