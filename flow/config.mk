@@ -48,6 +48,7 @@ export PLACE_DENSITY          = 0.70
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export DONT_BUFFER_PORTS      = 1
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/release_regions.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/connect_supplies.tcl
 export SKIP_REPORT_METRICS    = 1
 
@@ -55,10 +56,9 @@ export SKIP_REPORT_METRICS    = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/clock_tree_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/clock_tree_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-export CTS_CLUSTER_SIZE       = 30
-export CTS_CLUSTER_DIAMETER   = 40
-export HOLD_SLACK_MARGIN      = 5
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+export HOLD_SLACK_MARGIN      = 2
 
 # GLOBAL ROUTE
-export SKIP_INCREMENTAL_REPAIR = 0
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route_post.tcl

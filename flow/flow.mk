@@ -9,6 +9,7 @@ FLOW_CORES  ?= 4
 PICTURE_EXE ?= openroad
 NETLIST     ?= $(or $(SYNTH_NETLIST),build/synth/rha.v)
 FLOW_SDC    ?= $(PROJECT_DIR)/constraints/rha_func.sdc
+SHIFT_SDC   ?= $(PROJECT_DIR)/constraints/rha_shift.sdc
 
 RESULTS := $(FLOW_BUILD)/results/asap7/rha/base
 REPORTS := $(FLOW_BUILD)/reports/asap7/rha/base
@@ -23,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 RUN_SCRIPT = $(ORFS) run RUN_SCRIPT=
 
-.PHONY: flow-place flow-floorplan flow-placed flow-cts flow-grt flow-ir flow-report flow-check flow-check-bad flow-placed-bad flow-clean FORCE
+.PHONY: flow-place flow-floorplan flow-placed flow-cts flow-grt flow-route flow-final flow-handoff flow-ir flow-report flow-check flow-check-bad flow-placed-bad flow-route-bad flow-clean FORCE
 FORCE:
 
 # CONTENT STAMPS
@@ -48,13 +49,15 @@ $(eval $(call stamp,outline,$(RESULTS)/1_synth.odb $(FLOW_DIR)/floorplan.tcl,))
 $(eval $(call stamp,floorplan,$(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc $(FLOW_BUILD)/outline/core_area $(FLOW_BUILD)/outline/die_area $(FLOW_DIR)/scan_swap.tcl,FLOORPLAN))
 $(eval $(call stamp,macros,$(RESULTS)/2_1_floorplan.odb $(FLOW_DIR)/macros.tcl,MACROS))
 $(eval $(call stamp,taps,$(RESULTS)/2_2_floorplan_macro.odb,MACROS))
-$(eval $(call stamp,pdn,$(RESULTS)/2_3_floorplan_tapcell.odb $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/post_pdn.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/power_feeds.tcl,POWER GRID AND PINS))
+$(eval $(call stamp,pdn,$(RESULTS)/2_3_floorplan_tapcell.odb $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/post_pdn.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/clock_roots.tcl $(FLOW_DIR)/lane_regions.tcl $(FLOW_DIR)/power_feeds.tcl,POWER GRID AND PINS))
 $(eval $(call stamp,stitch,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(FLOW_DIR)/scan_stitch.tcl,PLACEMENT))
 $(eval $(call stamp,global,$(RESULTS)/3_2_place_iop.odb $(RESULTS)/2_floorplan.sdc,PLACEMENT))
 $(eval $(call stamp,resize,$(RESULTS)/3_3_place_gp.odb $(RESULTS)/2_floorplan.sdc,PLACEMENT))
-$(eval $(call stamp,legal,$(RESULTS)/3_4_place_resized.odb $(RESULTS)/2_floorplan.sdc $(FLOW_DIR)/connect_supplies.tcl,PLACEMENT))
-$(eval $(call stamp,cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(FLOW_SDC) $(FLOW_DIR)/clock_tree_pre.tcl $(FLOW_DIR)/clock_tree_post.tcl $(wildcard $(PROJECT_DIR)/tools/hooks/clock_tree.tcl),CLOCK TREE))
-$(eval $(call stamp,grt,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc,GLOBAL ROUTE))
+$(eval $(call stamp,legal,$(RESULTS)/3_4_place_resized.odb $(RESULTS)/2_floorplan.sdc $(FLOW_DIR)/release_regions.tcl $(FLOW_DIR)/connect_supplies.tcl,PLACEMENT))
+$(eval $(call stamp,cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(FLOW_SDC) $(SHIFT_SDC) $(FLOW_DIR)/clock_tree_pre.tcl $(FLOW_DIR)/clock_tree_post.tcl $(FLOW_DIR)/scan_clock.tcl $(FLOW_DIR)/scan_branches.tcl $(wildcard $(PROJECT_DIR)/tools/hooks/clock_tree.tcl $(PROJECT_DIR)/tools/hooks/scan_clock.tcl $(PROJECT_DIR)/tools/hooks/repair.tcl),CLOCK TREE))
+$(eval $(call stamp,grt,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(FLOW_DIR)/global_route_post.tcl $(wildcard $(PROJECT_DIR)/tools/hooks/repair.tcl),GLOBAL ROUTE))
+$(eval $(call stamp,route,$(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(FLOW_SDC) $(SHIFT_SDC) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/scan_branches.tcl $(wildcard $(PROJECT_DIR)/tools/hooks/repair.tcl),))
+$(eval $(call stamp,final,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc,))
 $(eval $(call stamp,placed,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(FLOW_SDC) $(FLOW_DIR)/placed_checks.tcl,))
 
 $(RESULTS)/1_synth.odb: $(INPUTS)/synth.sum
@@ -107,15 +110,71 @@ $(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/placed.def $(FLOW_DIR)/placement_image.t
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$< IMAGE_FILE=$@ \
 		$(RUN_SCRIPT)$(FLOW_DIR)/placement_image.tcl RUN_LOG_NAME_STEM=3_8_image OPENROAD_EXE=$(PICTURE_EXE)
 
+# The trees are built and timed in the functional mode, then the scan clock's
+# branches are built and shift hold is repaired in a session with the shift SDC.
 $(RESULTS)/4_cts.odb: $(INPUTS)/cts.sum
-	$(ORFS) do-4_1_cts do-4_cts
+	$(ORFS) do-4_1_cts
+	SHIFT_SDC_FILE=$(SHIFT_SDC) $(RUN_SCRIPT)$(FLOW_DIR)/scan_clock.tcl RUN_LOG_NAME_STEM=4_2_scan_clock
+	cp $(RESULTS)/4_2_scan_clock.odb $@
 
 $(RESULTS)/5_1_grt.odb: $(INPUTS)/grt.sum
 	$(ORFS) do-5_1_grt
 
+# The router must leave no violation, and an ECO round on the extracted
+# wires mends what still fails in each mode. $(call route_clean,REPORT)
+# fails on a router report that holds a violation, or on none at all.
+route_clean = test -f $(1) || { echo "detailed route: no report $(1)"; exit 1; }; \
+	if grep -q "violation type" $(1); then echo "detailed route: $$(grep -c 'violation type' $(1)) violations left in $(1)"; exit 1; fi
+
+$(RESULTS)/5_route.odb: $(INPUTS)/route.sum
+	$(ORFS) do-5_2_route
+	@$(call route_clean,$(REPORTS)/5_route_drc.rpt)
+	$(ORFS) do-5_3_fillcell
+	ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_func.odb ECO_SDC=$(FLOW_SDC) \
+		$(RUN_SCRIPT)$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_func
+	ECO_INPUT=5_4_eco_func.odb ECO_OUTPUT=5_5_eco_shift.odb ECO_SDC=$(SHIFT_SDC) \
+		$(RUN_SCRIPT)$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_shift
+	cp $(RESULTS)/5_5_eco_shift.odb $@
+	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
+
+$(RESULTS)/6_final.def: $(INPUTS)/final.sum
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	$(ORFS) do-gds
+
+# The router draws no picture, so OpenROAD draws the routed DEF.
+$(FLOW_BUILD)/routed.png: $(RESULTS)/6_final.def $(FLOW_DIR)/routed_image.tcl
+	QT_QPA_PLATFORM=offscreen ROUTED_DEF=$< IMAGE_FILE=$@ \
+		$(RUN_SCRIPT)$(FLOW_DIR)/routed_image.tcl RUN_LOG_NAME_STEM=6_2_image OPENROAD_EXE=$(PICTURE_EXE)
+
 $(FLOW_BUILD)/routed_timing.rpt: $(RESULTS)/5_1_grt.odb $(FLOW_DIR)/report_routed.tcl
 	$(RUN_SCRIPT)$(FLOW_DIR)/report_routed.tcl RUN_LOG_NAME_STEM=5_4_report_routed
 	cp $(REPORTS)/routed_timing.rpt $@
+
+# HAND-OFF VIEWS
+# GDS, netlist, SPEF and SDC come from the final stage. The timing models and
+# the abstract are written in one session a corner, from a copy of the
+# functional SDC without set_driving_cell.
+HANDOFF := $(PROJECT_DIR)/build/handoff
+VIEW_CORNERS := slow typical fast
+
+$(HANDOFF)/rha_func_views.sdc: $(FLOW_SDC)
+	@mkdir -p $(HANDOFF)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(HANDOFF)/rha.lef: $(RESULTS)/6_final.def $(HANDOFF)/rha_func_views.sdc $(FLOW_DIR)/write_views.tcl
+	for corner in $(VIEW_CORNERS); do \
+		VIEW_CORNER=$$corner VIEW_SDC=$(HANDOFF)/rha_func_views.sdc VIEW_DIR=$(HANDOFF) \
+		$(RUN_SCRIPT)$(FLOW_DIR)/write_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner || exit 1; \
+	done
+
+$(HANDOFF)/rha.gds: $(RESULTS)/6_final.gds $(HANDOFF)/rha.lef
+	cp $(RESULTS)/6_final.gds $@
+	cp $(RESULTS)/6_final.v $(HANDOFF)/rha.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/rha.spef
+	cp $(FLOW_SDC) $(HANDOFF)/rha_func.sdc
+	cp $(SHIFT_SDC) $(HANDOFF)/rha_shift.sdc
 
 # TARGETS
 flow-floorplan: $(RESULTS)/2_floorplan.odb
@@ -127,6 +186,12 @@ flow-placed: $(FLOW_BUILD)/placed.def
 flow-cts: $(RESULTS)/4_cts.odb
 
 flow-grt: $(RESULTS)/5_1_grt.odb $(FLOW_BUILD)/routed_timing.rpt
+
+flow-route: $(RESULTS)/5_route.odb
+
+flow-final: $(RESULTS)/6_final.gds $(FLOW_BUILD)/routed.png
+
+flow-handoff: $(HANDOFF)/rha.gds
 
 flow-ir: $(FLOW_BUILD)/routed_ir.log
 
@@ -167,6 +232,13 @@ flow-placed-bad: $(RESULTS)/3_place.odb
 	done
 	@grep "^FAIL" $(FAULTY)/checks.out
 	@echo "flow-placed-bad: every planted fault was found"
+
+# The route check must stop a router report with one violation in it.
+BAD_ROUTE := $(PROJECT_DIR)/tests/cases/route_drc_bad.rpt
+flow-route-bad:
+	@if ( $(call route_clean,$(BAD_ROUTE)) ); then echo "flow-route-bad: the faulty report passed"; exit 1; fi
+	@test -f $(BAD_ROUTE) || { echo "flow-route-bad: $(BAD_ROUTE) is missing"; exit 1; }
+	@echo "flow-route-bad: the planted violation was found"
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects \

@@ -26,4 +26,3 @@ define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeram_256x128} -volta
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.08 0.08}
