@@ -193,7 +193,9 @@ dict for {name net} $enable_nets {
   }
   set index 0
   foreach group $groups {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] ${name}_enable_$index]
+    # A netlist holds cells and nets in one name space, so the buffer's name
+    # must differ from its output net's.
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] ${name}_enable_buffer_$index]
     set branch [odb::dbNet_create $block ${name}_enable_$index]
     move_loads $group $branch
     [$buffer findITerm Y] connect $branch
