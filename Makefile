@@ -48,7 +48,7 @@ signoff-early: flow-placed
 # with its ECO stage, the hand-off views, the project's own checks and their
 # planted faults, then the sign-off command.
 signoff: synth flow-final flow-handoff
-	status=0; $(MAKE) -k checks checks-bad || status=1; \
+	status=0; $(MAKE) -k checks checks-bad flow-route-bad || status=1; \
 	    $(SIGNOFF) run $(CONFIG_SO) --out $(SO_BUILD)/rha -j 4 || status=1; exit $$status
 
 # PROTOCOL MODELS (outside CI)
