@@ -137,7 +137,14 @@ SIM_CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_
 $(SIM_MACRO_DIR)/%.v: $(PLATFORM_DIR)/verilog/%.v
 	@mkdir -p $(@D)
 	sed -E 's/(<= *\(?wd_in\)?) *\| *\(?mem\[addr_in\]\)? *;/\1;/' $< > $@
-SIM_NETLIST_MODELS := $(SYNTH_DIR)/cell_models.v
+# The models written from Liberty leave the clock gates out, and the kit's Verilog
+# has them for RVT only, so the LVT and SLVT gates of a layout get renamed copies.
+SIM_ICG_MODELS := $(SIM_MACRO_DIR)/icg_models.v
+SIM_NETLIST_MODELS := $(SYNTH_DIR)/cell_models.v $(SIM_ICG_MODELS)
+
+$(SIM_ICG_MODELS): $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_*.v)
+	@mkdir -p $(@D)
+	for vt in L SL; do awk '/^module ICG/,/^endmodule/' $< | sed -e "s/_ASAP7_75t_R /_ASAP7_75t_$$vt /"; done > $@
 SIM_RUN = $(SIM) sim --top $(1) --seed $(SIM_SEED) --threads $(TOOL_THREADS) -nospecify $(addprefix -v ,$(SIM_CELL_MODELS)) $(2) $(3)
 SIM_NETLIST_RUN = $(SIM) sim --top $(1) --seed $(SIM_SEED) --threads $(TOOL_THREADS) -nospecify \
                   $(addprefix -v ,$(SIM_NETLIST_MODELS) $(SIM_CELL_MODELS)) $(2) $(3)
@@ -155,7 +162,7 @@ sim-tb: $(SIM_MACRO_DIR)/fakeram_256x64.v $(SIM_MACRO_DIR)/fakeram_256x128.v
 	    status=$$?; tail -n 3 $(SIM_LOG_DIR)/$(TB_TEST).log; \
 	    [ $$status -eq 0 ] && [ "$$(tail -n 1 $(SIM_LOG_DIR)/$(TB_TEST).log)" = "BENCH PASS" ]
 
-$(SIM_NETLIST_MODELS): $(SYNTH_DIR)/inputs.sha256
+$(SYNTH_DIR)/cell_models.v: $(SYNTH_DIR)/inputs.sha256
 	$(SYNTH) models $(addprefix --lib ,$(filter-out %fakeram_256x64.lib %fakeram_256x128.lib,$(EQUIV_LIBRARIES))) -o $@ \
 	    > $(SYNTH_DIR)/models.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/models.log; exit 1; }
 
