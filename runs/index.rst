@@ -12,6 +12,8 @@ Run  Date        Stage reached      WNS       TNS    Hold WNS  Overflow  DRC    
 003  2026-12-25  RTL simulation     n/a       n/a    n/a       n/a       n/a    n/a          mutant baseline fixed
 004  2026-12-25  legal placement    +45.1     0      n/a       1         n/a    7,476        depth 48, ideal clocks
 005  2026-12-25  GDS, sign-off      +123.7    0      -5.5      0         0      7,748        first whole sign-off
+006  2026-12-25  floorplan          n/a       n/a    n/a       n/a       n/a    n/a          outline at RTL freeze
+007  2026-12-25  GDS, sign-off      +117.7    0      +3.3      0         0      7,775        SIGNOFF PASS
 ===  ==========  =================  ========  =====  ========  ========  =====  ===========  ===========================
 
 - 001: first synthesis and the buffer depth.
@@ -19,3 +21,5 @@ Run  Date        Stage reached      WNS       TNS    Hold WNS  Overflow  DRC    
 - 003: the mutant check's baseline failed on the netlist form of the RTL.
 - 004: the landing checks' flow through placement on the depth-48 netlist.
 - 005: first whole sign-off run on a routed layout.
+- 006: the outline at RTL freeze.
+- 007: whole sign-off passes, with the project's own checks.

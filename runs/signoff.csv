@@ -1,0 +1,16 @@
+name,figure,value
+rha,bench_fail_latency_core_cycles,15
+rha,bench_records_per_us,531
+rha,cell_area_um2,7774.83
+rha,core_area_um2,23072.3
+rha,die_area_um2,28934
+rha,excepted_endpoints,456
+rha,exceptions,16
+rha,hold_slack_ns,0.003334
+rha,max_delays_ns,0.5
+rha,period_ns,0.941
+rha,power_mw,68.662
+rha,setup_slack_ns,0.117659
+rha,synth_cells,33691
+rha,timed_endpoints,60554
+rha,wire_length_um,329644

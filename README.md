@@ -8,50 +8,65 @@ row activations in eight counter banks (one 256x64 SRAM each, 1,024 saturating
 neighbors through a 256x128 correlation queue and a 128-bit valid/ready port.
 The block is one flat level, `rha`, on ASAP7 at 1.0625 GHz (clk_core 0.941 ns).
 
-![Placed rha](doc/img/rha_placed.png)
+![Routed rha](doc/img/rha_routed.png)
 
-*Placement of run 004: the eight counter macros stand in back-to-back pairs
-flush with the south edge, the queue at the east end, the lanes in the north
-band under their pins.*
+*The routed layout of run 007: the eight counter macros stand in back-to-back
+pairs flush with the south edge with their pins facing the bank channels, the
+queue at the east end, the lanes in the north band under their pins.*
 
-**Status: not signed off.** The RTL, testbench, constraints and the flow
-through placement are in place; clock trees, routing and sign-off are open (see
-below).
+**Status: SIGNOFF PASS (run 007, layout scripts at commit bfbd04b, RTL frozen
+at commit f1b6c89), and every project check passes on that layout.** One item
+stays open: the size estimate (below).
 
 ## Targets
 
-Figures name the run that made them; the runs are in `runs/`.
+All timing at SS 0.63 V 100 C with 5% OCV, hold also at FF, with extracted
+parasitics. The runs are in `runs/`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| clk_core setup at SS, 5% OCV | 0.941 ns, 28 ps uncertainty | +45.1 ps placed (ideal clocks) | 004 |
-| hold at FF | 10 ps uncertainty | not measured after a clock tree | open |
-| throughput | 531 M records/s | 531 records/us (bench, workload at +300 ppm) | 004 |
-| fail-capture latency | at most 14 core cycles | 11 (3 front end + 8 core, unit benches) | 004 |
-| clock skew, every domain | 80 ps | not met with a stock tree (321 ps) | 002 |
-| insertion delay, every clock | at most 350 ps | not met with a stock tree (431 ps) | 002 |
-| Gray bus spread / delay | under 200 ps / 500 ps | not yet measured on a layout | open |
-| SLVT share | at most 32% | 2.3% of placed cells | 004 |
-| outline | 4:1, 54% start | 340.200 x 85.050 um, 54.00% at the floorplan | 004 |
-| edges | lanes north, result south, control west | floorplan check passes | 004 |
-| routing layers | M1 to M7 | set in the flow; not routed yet | open |
-| static IR drop | at most 3% per rail | not measured on a workload | open |
-| size | about 51,000 placed cells | 35,808 placed cells (33,691 synthesized, EB_DEPTH 48) | 001, 004 |
+| clk_core setup, both modes | 0.941 ns, 28 ps uncertainty | +117.7 ps worst (func SS) | 007 |
+| hold, both modes | 10 ps uncertainty | +3.3 ps worst (FF) | 007 |
+| throughput | 531 M records/s | 531 records/us (workload at +300 ppm) | 007 |
+| fail-capture latency | at most 14 core cycles | 11 from the buffer read (15 pin to pin) | 007 |
+| clock skew, every domain | 80 ps | 65.4 ps worst (clk_core, scan_clk) | 007 |
+| insertion delay, every clock | at most 350 ps | 293.8 ps worst (scan_clk, shift) | 007 |
+| Gray bus spread / delay | under 200 ps / 500 ps | 69.1 ps / 230.4 ps worst | 007 |
+| lane input and result port budgets | 0.1-0.8 ns in, 0.47 ns out, 0.4 ns ready | met (sign-off sdc and slack) | 007 |
+| SLVT share | at most 32% | 5.40% | 007 |
+| outline | 4:1 strip, 54% start | 340.200 x 85.050 um, 53.99% at the floorplan | 006 |
+| edges | lanes north in order, result south, control west | floorplan check passes | 007 |
+| routing layers | M1 to M7 | M2 to M7 used, no violation | 007 |
+| static IR drop | at most 3% per rail | 0.74% (5.2 mV), fed at the chip's drop points | 007 |
+| size | about 51,000 placed cells | 37,833 placed (33,691 synthesized, EB_DEPTH 48) | 007, open |
+
+The per-lane Gray bus table, the clock insertion per clock for the chip's
+balancing and the feed points are in `doc/integration.rst`.
 
 ## Closed and open
 
-Closed: the interface and the specification (`doc/`), the reference model and
-the self-checking testbench (11 runs pass), mutants (26 of 30 and 19 of 20),
-coverage, synthesis proved equal to the RTL, the floorplan and placement with
-its checks, and the early sign-off of both modes' constraints.
+Closed: the specification and interface (`doc/`), the Murphi models of the
+bank pipeline and the alignment protocol, the reference model and the
+self-checking testbench (11 runs, mutants 30 of 30 and 20 of 20, coverage
+100%), synthesis and the placed netlist proved equal to the RTL, the layout to
+GDS with its ECO stage, the hand-off views, and a whole sign-off run that
+passes (run 007).
 
-Open, each in `signoff/pending` with its figure where sign-off judges it:
+Open, in `signoff/pending`:
 
-- clock trees to the skew and insertion budgets, routing, ECO and GDS;
-- a whole `signoff run` on a routed layout;
 - the size estimate: no allowed buffer depth brings the block near 51,000
-  placed cells, and no logic is added to reach it (run 001);
-- the locked limits' `cells = 102000` is twice the requirements' 51,000.
+  placed cells, and no logic is added to reach it (runs 001 and 007);
+- the locked limits' `cells = 102000` is twice the requirements' 51,000, so
+  sign-off's size check is looser than the requirements.
+
+Known weaknesses, stated in the specification: a recovered clock that pauses
+for less than 32 core cycles without a lane reset is found only by the next
+marker group; the RTL's assertions fire from a random start state before reset
+(they guard on the synchronized reset); paths into the SRAMs rest on their
+typical-only timing views with a 10% derate, so those figures are estimates;
+the equivalence checker proves the placed netlist but gives no answer on the
+netlist after the clock tree, whose copied clock gates it cannot pair
+(sign-off's own equivalence and RTL checks pass on the final netlist).
 
 ## Build and test
 
@@ -59,18 +74,26 @@ The test command, run by `.ci/run`:
 
     make ci
 
-It runs the model tests, `signoff run signoff/rha.toml --only lock,design,bench,mutants`,
-synthesis, the flow through legal placement, the floorplan and scan checks (and
-their planted faults), the equivalence check of the placed netlist against the
-RTL, and `signoff run --early` on the placed DEF. `make model` runs the two
-Murphi models (outside CI). `make signoff` rebuilds every level from a clean
-checkout and runs sign-off.
+It runs the model tests, the RTL lint and its planted fault,
+`signoff run signoff/rha.toml --only lock,design,bench,mutants,coverage`,
+synthesis, the flow through legal placement, the floorplan and scan checks
+with their planted faults, the equivalence check of the placed netlist against
+the RTL, `signoff run --early` on the placed DEF, the project checks that need
+no clock tree with their planted faults, the four-state run and the unit
+benches. It takes about 7 minutes on 15 cores.
 
-Needed tools: the sign-off command `signoff`, OpenROAD-flow-scripts with the
-ASAP7 platform, Verilator, Yosys, KLayout, and the team's synthesis, layout,
-simulation and equivalence tools, which are named with their versions and
-steps in `tools/README.rst`. `build/` is a link to a folder under `/var/cache`
-and is never committed.
+`make signoff` rebuilds every result from a clean checkout (synthesis, the
+layout to GDS with its ECO stage, the hand-off views under `build/handoff/`),
+runs the project's own checks and their planted faults, and then
+`signoff run signoff/rha.toml`. `make model` runs the two Murphi models
+(outside CI).
+
+Needed tools: the sign-off command `signoff`, OpenROAD and
+OpenROAD-flow-scripts with the ASAP7 platform, Verilator, Yosys, KLayout,
+Rumur for `make model`, and the team's synthesis, layout, simulation and
+equivalence tools, which are named with their versions and steps in
+`tools/README.rst`. `build/` is a link to a folder under `/var/cache` and is
+never committed.
 
 ## Layout of the repository
 
@@ -80,9 +103,9 @@ and is never committed.
 | `tb/`, `tests/` | testbench, cases, unit benches, check inputs |
 | `model/` | Python reference model, case generator, Murphi models |
 | `constraints/` | SDC for the functional and scan shift modes |
-| `flow/` | floorplan, pins, power grid, scan, placement and later stages |
+| `flow/` | floorplan, pins, power grid, scan, placement, clock trees, routing, ECO |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, locked limits, open items |
-| `doc/` | specification, interface, review table, integration notes |
-| `runs/` | run table and run records |
+| `signoff/` | sign-off configuration, locked limits, feed points, open items |
+| `doc/` | specification, interface, review table, models, integration notes |
+| `runs/` | run table, run records and the recorded sign-off figures |
 | `tools/` | everything specific to the team's tools |
