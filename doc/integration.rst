@@ -10,17 +10,16 @@ clocks. It takes one clk_core and its set of resets, lanes and scan pins.
 The ports, records and registers are specified in Mannheim-RHA interface, and
 the design behind them in Mannheim-RHA specification.
 
-Every figure below is the state of run 005, the first whole sign-off run on a
-routed layout. The block is not signed off yet. These items are open:
+Every figure below comes from run 007, in which the block passes sign-off
+(SIGNOFF PASS, 29 checks passed, with frozen, antenna, levels, faults and
+record not applicable). The project's own checks pass on the same layout. The
+worst setup slack is +117.7 ps at SS and the worst hold slack +3.3 ps at FF,
+over both modes.
 
-- Hold at FF misses by a few picoseconds in both modes: -1.2 ps in func mode
-  (2 endpoints, a bank's write data into its SRAM and one scan input) and
-  -5.5 ps in shift mode (5 endpoints, from ``scan_in[6]``).
-- The slew on the clock gates' test-enable pins exceeds the 320 ps limit at
-  SS in both modes, at 85 pins, worst 386 ps on lane 1's buffer entry gates.
-- The gate-level run of test=lanes on the final netlist failed in its
-  ``scan_clk`` part against a bound that the testbench has since widened, and
-  it has not been run again.
+One item stays open. The block has 37,833 placed cells against the
+requirements' estimate of about 51,000. No allowed buffer depth reaches that
+figure, and no logic is added to reach it. The known weaknesses are listed at
+the end of these notes.
 
 Outline and pins
 ----------------
@@ -85,14 +84,18 @@ clock, so the SerDes must hold the 0.1 to 0.8 ns window at the block's pins
 with its clock and data routing included.
 
 =====================================  ==================================================
-Port figure (run 005)                  Value
+Port figure (run 007)                  Value
 =====================================  ==================================================
-result port output setup at SS         +219 ps (``res_valid``)
-result port output hold at FF          +50 ps
+result port output setup at SS         +210 ps (``res_valid``)
+result port output hold at FF          +49 ps (``res_data[19]``)
+``res_ready`` input setup at SS        +166 ps
+``res_ready`` input hold at FF         +29 ps
 clk_core port registers                146, the ``res_`` registers among them,
-                                       within 22 ps of the mean arrival
-lane capture registers                 35 per lane, within 15 ps of rxclkN's mean
-lane input hold at FF                  met
+                                       within 19.8 ps of the mean arrival at SS
+lane capture registers                 35 per lane, within 14.8 ps of rxclkN's mean
+                                       arrival at SS
+lane input setup at SS                 +939 ps
+lane input hold                        +17.2 ps at SS and +35.3 ps at FF (lane 0)
 =====================================  ==================================================
 
 Link requirements
@@ -129,60 +132,181 @@ mode. The lane trees are kept short for the lane input hold, so their
 insertion is far below the budget. The chip balances the block against its
 neighbors by padding its branches to each clock's measured value.
 
-The mean arrival is sign-off's figure at the port registers, which the port
-budgets count from. The range and skew come from our clock report, which
-takes the late arrival with the 5% derate at every register and SRAM clock
-pin. All figures are in ps and come from the routed layout of run 005.
+The insertion over all sinks comes from our clock report, which takes the
+late arrival with the 5% derate at every register and SRAM clock pin. Clock
+gates are not sinks. All clock figures are in ps on the routed layout of run
+007.
 
 .. list-table::
    :header-rows: 1
-   :widths: 13 8 11 24 22 22
+   :widths: 14 9 10 9 12 12 12 12
 
    * - Clock
      - Mode
      - Sinks
-     - Mean arrival at SS, TT, FF
-     - Range and skew at SS
-     - Range and skew at FF
+     - Corner
+     - Minimum
+     - Maximum
+     - Mean
+     - Skew
    * - ``clk_core``
      - func
      - 7,459
-     - 240.3, 189.1, 162.9
-     - 219.1 to 284.5, 65.4
-     - 146.7 to 188.8, 42.1
+     - SS
+     - 219.1
+     - 284.5
+     - 252.3
+     - 65.4
+   * - ``clk_core``
+     - func
+     - 7,459
+     - FF
+     - 146.7
+     - 188.8
+     - 170.3
+     - 42.1
    * - ``rxclk0``
      - func
      - 1,698
-     - 119.5, 91.1, 76.3
-     - 118.1 to 140.1, 22.0
-     - 74.5 to 89.5, 15.0
+     - SS
+     - 118.1
+     - 140.1
+     - 133.2
+     - 22.0
+   * - ``rxclk0``
+     - func
+     - 1,698
+     - FF
+     - 74.5
+     - 89.5
+     - 84.0
+     - 15.0
    * - ``rxclk1``
      - func
      - 1,698
-     - 120.5, 91.7, 76.8
-     - 116.1 to 139.9, 23.8
-     - 72.4 to 89.9, 17.6
+     - SS
+     - 116.1
+     - 139.9
+     - 133.6
+     - 23.8
+   * - ``rxclk1``
+     - func
+     - 1,698
+     - FF
+     - 72.4
+     - 89.9
+     - 84.2
+     - 17.6
    * - ``rxclk2``
      - func
      - 1,698
-     - 123.7, 94.5, 79.5
-     - 120.8 to 147.2, 26.4
-     - 78.4 to 94.5, 16.1
+     - SS
+     - 120.8
+     - 147.2
+     - 138.2
+     - 26.4
+   * - ``rxclk2``
+     - func
+     - 1,698
+     - FF
+     - 78.4
+     - 94.5
+     - 87.9
+     - 16.1
    * - ``rxclk3``
      - func
      - 1,698
-     - 123.5, 95.3, 80.8
-     - 125.2 to 143.4, 18.2
-     - 78.8 to 93.3, 14.6
+     - SS
+     - 125.2
+     - 143.4
+     - 136.5
+     - 18.2
+   * - ``rxclk3``
+     - func
+     - 1,698
+     - FF
+     - 78.8
+     - 93.3
+     - 87.8
+     - 14.6
    * - ``scan_clk``
      - shift
      - 14,251
-     - 243.5, 189.7, 161.8
-     - 228.3 to 293.8, 65.4
-     - 148.4 to 193.2, 44.8
+     - SS
+     - 228.3
+     - 293.8
+     - 261.0
+     - 65.4
+   * - ``scan_clk``
+     - shift
+     - 14,251
+     - FF
+     - 148.4
+     - 193.2
+     - 171.7
+     - 44.8
 
-Sign-off's own figures are a worst skew of 51 ps and a worst slew at a
-register clock pin of 35.5 ps at TT.
+The port budgets count from sign-off's mean arrival at each clock's port
+registers, which the table below gives at every corner. It lies below the
+mean over all sinks, because the port registers sit near the clock pins. The
+last column is the port register farthest from the mean at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 9 14 11 11 11 18
+
+   * - Clock
+     - Mode
+     - Port registers
+     - SS
+     - TT
+     - FF
+     - Farthest from the mean
+   * - ``clk_core``
+     - func
+     - 146
+     - 238.9
+     - 188.3
+     - 162.3
+     - 19.8
+   * - ``rxclk0``
+     - func
+     - 35
+     - 119.9
+     - 91.4
+     - 76.6
+     - 13.0
+   * - ``rxclk1``
+     - func
+     - 35
+     - 120.3
+     - 91.6
+     - 76.8
+     - 14.8
+   * - ``rxclk2``
+     - func
+     - 35
+     - 124.1
+     - 94.9
+     - 79.9
+     - 10.9
+   * - ``rxclk3``
+     - func
+     - 35
+     - 122.9
+     - 94.7
+     - 80.1
+     - 10.1
+   * - ``scan_clk``
+     - shift
+     - 286
+     - 242.3
+     - 188.9
+     - 161.2
+     - 23.2
+
+Sign-off's own figures are a worst skew of 49.2 ps and a worst slew at a
+register clock pin of 36.0 ps at TT.
 
 Each clock root passes through a clock mux next to its pin. In shift mode
 ``test_mode`` selects ``scan_clk`` at all five roots, so the chip needs no
@@ -214,26 +338,26 @@ The block has one supply pair, VDD and VSS, and is fed on its M7 straps. The
 straps are 0.544 um wide at a 10.8 um pitch, 27 per net, and each is a pin in
 the LEF. The chip's M8 straps must cross the block every 21.6 um per net and
 drop onto the M7 straps of their net, VDD at y = 5.4 + 21.6k um and VSS at
-y = 16.2 + 21.6k um from the block's south edge. That gives 4 rows of 27 feed
-points per net, 108 in all.
+y = 16.2 + 21.6k um from the block's south edge. That gives 108 feed points
+per net, in 4 rows of 27.
 
 =====================================  ======================================
-Item (run 005)                         Value
+Item (run 007)                         Value
 =====================================  ======================================
 SRAM load counted (eight 256x64)       3.5 mW each
 SRAM load counted (256x128 queue)      6 mW
 power on the workload at TT            68.7 mW, of which 60.9 mW are the
                                        macros' own figures
-static drop, VDD                       0.39% (2.75 mV)
-static drop, VSS                       0.34% (2.39 mV)
+static drop, VDD                       0.64% (4.47 mV)
+static drop, VSS                       0.74% (5.16 mV)
 =====================================  ======================================
 
 The block keeps its static IR drop under 3% of the supply on each rail,
-counted from its M7 straps. The chip's drop down to those straps adds to it,
-so the chip must hold its share of the drop at the feed points. In run 005 the
-drop was computed with every M7 strap as an ideal supply, and a run fed only
-at the feed points has not been made on that layout. The SRAM views are
-typical only, so power and drop are estimates.
+counted from the feed points. In run 007 each net is fed only at its 108 feed
+points, so the figures include the drop along the block's M7 straps between
+them. The chip's drop down to the feed points adds to it, and the chip must
+hold that share. The SRAM views are typical only, so power and drop are
+estimates.
 
 Scan
 ----
@@ -251,65 +375,98 @@ Chain          Length                     Output polarity
 
 The ASAP7 scan flop has an inverting output, so each chain gives the shifted
 bit or its complement at ``scan_out``, fixed by the inversions along it. The
-table counts them in the final netlist of run 005. A full load of the longest
-chain takes 16.95 us.
+table counts them in the final netlist of run 007, where a shift of 256 bits
+through every chain passes in the simulator. A full load of the longest chain
+takes 16.95 us.
 
 Gray-bus skew
 -------------
 
 Each lane has a Gray write pointer into clk_core and a Gray read pointer back
-into rxclkN, 7 bits each at ``EB_DEPTH`` 48. The limits are a bit-to-bit
-spread under 200 ps at the first synchronizer flop and a source-to-synchronizer
-delay under 500 ps on each bit. The figures come from our own Gray-bus script
-(``make check-gray``) on the routed layout of run 005, in ps at SS and FF.
+into rxclkN, 7 bits each at ``EB_DEPTH`` 48. The limits are a delay under
+500 ps from the source flop to the first synchronizer flop on each bit, and a
+bit-to-bit spread under 200 ps at that flop. The table gives the delay of the
+worst bit and the spread of the data arrivals, with the source clock's latency
+included. The figures come from our own Gray-bus script (``make check-gray``)
+on the routed layout of run 007, in ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 30 30 30
+   :widths: 8 10 22 15 15 15 15
 
    * - Lane
-     - Gray bus
-     - Bit-to-bit spread, SS and FF
-     - Worst source-to-synchronizer delay, SS and FF
+     - Pointer
+     - Direction
+     - Delay at SS
+     - Delay at FF
+     - Spread at SS
+     - Spread at FF
    * - 0
-     - write pointer, rxclk0 to clk_core
-     - 44.1, 20.2
-     - 212.8, 99.7
+     - write
+     - rxclk0 to clk_core
+     - 212.8
+     - 99.7
+     - 44.1
+     - 20.2
    * - 0
-     - read pointer, clk_core to rxclk0
-     - 53.5, 28.3
-     - 125.8, 64.1
+     - read
+     - clk_core to rxclk0
+     - 125.8
+     - 64.1
+     - 53.5
+     - 28.3
    * - 1
-     - write pointer, rxclk1 to clk_core
-     - 37.3, 15.7
-     - 156.8, 72.6
+     - write
+     - rxclk1 to clk_core
+     - 156.8
+     - 72.6
+     - 37.3
+     - 15.7
    * - 1
-     - read pointer, clk_core to rxclk1
-     - 19.1, 8.7
-     - 168.5, 81.6
+     - read
+     - clk_core to rxclk1
+     - 168.5
+     - 81.6
+     - 19.1
+     - 8.7
    * - 2
-     - write pointer, rxclk2 to clk_core
-     - 64.8, 30.6
-     - 157.4, 73.2
+     - write
+     - rxclk2 to clk_core
+     - 157.4
+     - 73.2
+     - 64.8
+     - 30.6
    * - 2
-     - read pointer, clk_core to rxclk2
-     - 30.6, 13.8
-     - 186.8, 87.7
+     - read
+     - clk_core to rxclk2
+     - 186.8
+     - 87.7
+     - 30.6
+     - 13.8
    * - 3
-     - write pointer, rxclk3 to clk_core
-     - 69.1, 34.6
-     - 175.1, 83.0
+     - write
+     - rxclk3 to clk_core
+     - 175.1
+     - 83.0
+     - 69.1
+     - 34.6
    * - 3
-     - read pointer, clk_core to rxclk3
-     - 39.9, 13.2
-     - 230.4, 106.9
+     - read
+     - clk_core to rxclk3
+     - 230.4
+     - 106.9
+     - 39.9
+     - 13.2
 
 Hand-off views
 --------------
 
 ``make signoff`` builds the views below from a clean checkout, after the
-layout and before the sign-off command, into ``build/handoff/``. All of them
-have been built from the database of run 005.
+layout and before the sign-off command, into ``build/handoff/``. The views
+there come from the final database of run 007. The GDS, netlist and SPEF
+are copies of that run's final files, the SDC files are the block's own
+constraints, and the LEF and the timing models were written from the same
+database.
 
 ===================  ================================================  =========================
 View                 Contents                                          File
@@ -331,6 +488,25 @@ SDC                  constraints for func and shift                    ``rha_fun
 
 The timing model leaves out the path exceptions that end inside the block,
 such as the synchronizer bounds, so it can be tighter than the block's own
-timing. Both SDC files source the sign-off command's SDC procedures for the
-ports' mean clock arrival, so they read only where that command is
-installed.
+timing. The models and the LEF are written with ``rha_func_views.sdc``, a
+copy of the functional SDC without ``set_driving_cell`` that stays in the same
+folder and is not a view. Both SDC files source the sign-off command's SDC
+procedures for the ports' mean clock arrival, so they read only where that
+command is installed.
+
+Known weaknesses
+----------------
+
+- A recovered clock that pauses for fewer than 32 core cycles without a lane
+  reset is caught only by the next marker group, and the records in between
+  can be misassembled.
+- The SRAM views are typical only, and the macros are timed with a 10% derate
+  each way. Every figure of a path into or out of an SRAM is therefore an
+  estimate, and so are the timing models at SS and FF, the power and the IR
+  drop.
+- The equivalence checker gives no answer on the netlist after the clock tree,
+  because it cannot pair the copies that the clock tree step makes of the
+  clock gates. Sign-off's own equivalence check (final netlist against the
+  synthesized one) and its RTL check (final netlist against the RTL) pass in
+  run 007. Both hold ``scan_en`` and ``test_mode`` at 0 and leave
+  ``scan_out`` out, which the scan shift check covers.

@@ -8,8 +8,8 @@ channel pair of the device under test, and it sits in a long strip between
 the capture-link SerDes quad and the fail-memory controller. The block is one
 level, ``rha``, built flat on ASAP7 with clk_core at 1.0625 GHz (0.941 ns). It
 holds nine SRAM macros, eight ``fakeram_256x64`` counter banks and one
-``fakeram_256x128`` correlation queue, and 37,639 placed standard cells (run
-005). The requirements estimated about 51,000, and Size explains the
+``fakeram_256x128`` correlation queue, and 37,833 placed standard cells (run
+007). The requirements estimated about 51,000, and Size explains the
 difference.
 
 The ports, record formats, registers and the outcome wherever requests meet
@@ -93,7 +93,7 @@ break the limit.
 The unit testbenches hold the two halves to 3 cycles (read to ``rec_valid``)
 and 8 cycles (acceptance to ``res_valid``). At the pins, test=rows measures 15
 core cycles from the rxclk edge that captures the last lane word to
-``res_valid`` (run 005). Eleven of them count from the core-side buffer read,
+``res_valid`` (run 007). Eleven of them count from the core-side buffer read,
 and the rest are the write into the buffer and the pointer synchronizer.
 
 Throughput
@@ -116,7 +116,8 @@ the record slots that the lanes deliver in a steady window of the workload
 run, every one of which must then come through without loss. With markers at
 the 2,048-word maximum it should give 531.15 at +300 ppm, but only 530.99 at
 the nominal rate, so test=workload runs at +300 ppm with the maximum marker
-spacing. It measures 531.1 (531 as the bench prints it, run 005).
+spacing. In run 007 it counts 4,801 records in 9,038.2 ns, which is 531.2
+and printed as 531.
 
 Elastic buffers and alignment
 -----------------------------
@@ -194,7 +195,7 @@ Stage  Register                               Place
 Four credits would carry one word per cycle. Each skid slice is a head
 register with 7 entries behind it, 8 words in all, and each credit counter
 loads 8 at reset. The 4 spare credits cover up to two wire stages each way
-on the far lanes, which sit about 128 um from the aligner. Run 005 meets setup
+on the far lanes, which sit about 128 um from the aligner. Run 007 meets setup
 without them. All four slices are alike, so the aligner treats every lane the
 same way.
 
@@ -389,8 +390,8 @@ left for select, forward and increment                        about 515
 
 The logic that uses it is a 4:1 counter select, the forwarding multiplexer, a
 16-bit increment with an all-ones detect, and the write register's input
-multiplexer. On the routed layout of run 005 the worst setup path at SS is in
-lane 3's buffer read, at +124 ps, so the loop has at least that. The SRAM
+multiplexer. On the routed layout of run 007 the worst setup path at SS is in
+lane 2's buffer read, at +117.7 ps, so the loop has at least that. The SRAM
 figure rests on a typical-only view, so this slack is an estimate.
 
 Configuration ordering
@@ -497,28 +498,27 @@ that the chip can pad the shorter branches. Skew stays under 80 ps in each
 domain and mode.
 
 =============  ==================================================  ===========  ==============
-Clock          Estimate                                            Estimate     Run 005 at SS
+Clock          Estimate                                            Estimate     Run 007 at SS
 =============  ==================================================  ===========  ==============
-``clk_core``   trunk 150, mux 45, buffer 50, ICGx4 leaf 70         315 ps       240 ps
+``clk_core``   trunk 150, mux 45, buffer 50, ICGx4 leaf 70         315 ps       239 ps
 ``rxclkN``     mux 45, lane tree 75                                120 ps       120 to 124 ps
-``scan_clk``   M7 branch, mux and the domain's tree, with delay    at most      244 ps
+``scan_clk``   M7 branch, mux and the domain's tree, with delay    at most      242 ps
                on the lane branches to match clk_core's registers  350 ps       (shift)
 =============  ==================================================  ===========  ==============
 
-The run 005 column is sign-off's mean arrival at each clock's port registers,
-which the port budgets count from. In that run the worst skew is 51 ps, the
-port registers sit within 23 ps of
-their clock's mean arrival, and the worst slew at a register clock pin is
-35.5 ps at TT. Our own clock report, which counts late arrivals with the 5%
-derate, gives 65 ps for clk_core and scan_clk at SS and at most 26 ps for the
-lane clocks.
+The run 007 column is sign-off's mean arrival at each clock's port registers,
+which the port budgets count from. In that run sign-off's worst skew is 49 ps,
+the port registers sit within 23.2 ps of their clock's mean arrival, and the
+worst slew at a register clock pin is 36.0 ps at TT. Our own clock report,
+which counts late arrivals with the 5% derate, gives a skew of 65 ps for
+clk_core and scan_clk at SS and at most 26 ps for the lane clocks.
 
 Lane trees are kept short because lane inputs are timed against the clock at
 the pin. Data may change 100 ps after rxclkN at the pin, so a 120 ps tree needs
 only one or two delay cells on each of the 132 input bits, which the size
 budget carries. A 350 ps tree would need about 313 ps on each bit. Capture on
-the falling edge of rxclkN is the fallback if that repair grows. Run 005 meets
-lane input hold at FF without it.
+the falling edge of rxclkN is the fallback if that repair grows. Run 007 meets
+lane input hold without it, by 17.2 ps at SS and 35.3 ps at FF.
 
 In shift mode the lane registers are reached through short lane trees while
 the core registers sit behind the full clk_core tree. The branches of
@@ -703,6 +703,10 @@ stitched by location after a first global placement.
   ``scan_out`` a crossing.
 - ``scan_en`` reaches the SE pins through a buffer tree, one BUFx4 for every
   32 neighboring SE pins and one BUFx8 for every 16 buffers above them.
+- The clock tree step copies clock gates next to their registers, and a
+  gate's test-enable net that then has more than 16 pins, or spreads over more
+  than 30 um, gets a BUFx4 for every 16 neighboring pins. In run 005 these
+  pins hung unbuffered, and 85 of them broke the 320 ps slew limit.
 
 The synchronizer flops with an asynchronous reset (both stages and the
 running flag) are not on the chains. The output flop is, which does no harm
@@ -712,7 +716,7 @@ output, so each chain gives the shifted bit or its complement at
 ``scan_out``, fixed by the inversions along it.
 
 ==========================  ============  ============================
-Chain                       Flops         ``scan_out`` in run 005
+Chain                       Flops         ``scan_out`` in run 007
 ==========================  ============  ============================
 0 to 7 (clk_core)           931 each      complement
 8 to 11 (rxclk0 to rxclk3)  1,695 each    complement
@@ -760,7 +764,7 @@ and the north margin is 0.81 um.
 
 After routing, sign-off counts the core as the area of the rows. The rows end
 at the queue's west edge, so that core is 273.888 x 84.240 um (23,072 um2) of
-a 28,934 um2 die. Cells, taps and macros fill 64.4% of it in run 005, a figure
+a 28,934 um2 die. Cells, taps and macros fill 64.5% of it in run 007, a figure
 that counts the queue against rows that do not include it.
 
 Macros
@@ -825,32 +829,34 @@ packs the cuts 34 nm apart and the rules want 45 nm.
 
 The chip's M8 straps cross the block every 21.6 um per net, VDD at
 y = 5.4 + 21.6k um and VSS at y = 16.2 + 21.6k um. They drop onto the M7
-straps of their net, so each net has 4 rows of 27 feed points, 108 in all.
+straps of their net, so each net has 108 feed points in 4 rows of 27.
 
-Static IR drop stays under 3% per rail, counted from the M7 straps. The chip's
-own drop down to them comes on top and is the chip's share. We load each
-256x64 macro with 3.5 mW and the queue with 6 mW, 34 mW in all, and take the
-cells' power from the workload's activity.
+Static IR drop stays under 3% per rail, counted from the feed points. The
+chip's own drop down to them comes on top and is the chip's share. We load
+each 256x64 macro with 3.5 mW and the queue with 6 mW, 34 mW in all, and take
+the cells' power from the workload's activity.
 
 =====================================  ==================================================
-Figure (run 005)                       Value
+Figure (run 007)                       Value
 =====================================  ==================================================
 power on test=workload at TT           68.7 mW, of which 60.9 mW are the macros' own
                                        figures
-static drop, VDD                       0.39% (2.75 mV)
-static drop, VSS                       0.34% (2.39 mV)
+static drop, VDD                       0.64% (4.47 mV), at bank 4's SRAM
+static drop, VSS                       0.74% (5.16 mV), at bank 6's SRAM
 =====================================  ==================================================
 
-In run 005 the sign-off analysis fed every M7 strap as an ideal supply. A run
-fed only at the 108 feed points has not been made on that layout. The power
-and drop rest on the macros' typical-only views and are estimates.
+Sign-off takes the 108 feed points of each net as ideal supplies, so the
+figures include the drop along the M7 straps between them. Run 005 fed every
+M7 strap and gave 0.39%, so feeding at the crossings alone nearly doubles the
+drop. The power and drop rest on the macros' typical-only views and are
+estimates.
 
 Signal routing stays on M2 to M7, inside the M1 to M7 that the requirements
-allow, and M7 is also the top supply layer. Run 005 has 328,514 um of wire,
+allow, and M7 is also the top supply layer. Run 007 has 329,644 um of wire,
 no router violations and no DRC markers beyond those of a stock block.
 
 Synthesis gets LVT and RVT cells first and uses SLVT only where paths need it,
-which keeps SLVT at most 32% of cells. Our own count on the layout of run 005
+which keeps SLVT at most 32% of cells. Our own count on the layout of run 007
 is 5.4% (2,042 of 37,833 cells).
 
 Size
@@ -864,15 +870,16 @@ buffer entries                           4,224 flops                      6,528 
 word-valid maps                          2,048 flops                      2,048 flops
 skid slices                              1,056 flops                      1,120 flops
 cells                                    45,000 to 51,000                 33,691 synthesized,
-                                                                          37,639 placed
+                                                                          37,833 placed
 cell area                                6,000 to 8,000 um2               6,245 um2 synthesized,
-                                                                          7,748 um2 placed
+                                                                          7,775 um2 placed
 macro area                               7,022 um2                        7,022 um2
 =======================================  ===============================  ==========================
 
-The requirements estimate about 51,000 placed cells. The core pipeline came
-to about 19,000 cells and each lane to about 2,900 at depth 32, so no allowed
-depth reaches that figure, and 48 is the nearest. No logic was added to
+The requirements estimate about 51,000 placed cells, and run 007 places
+37,833. The core pipeline came to about 19,000 cells and each lane to about
+2,900 at depth 32, so no allowed depth reaches that figure, and 48 is the
+nearest. No logic was added to
 reach it. The specification's limits set ``cells = 102000``, which is twice
 the requirements' figure. We hold the block to the requirements' estimate,
 and the gap stays listed as open.
@@ -956,20 +963,21 @@ test=lanes         a forced overflow, the overflow count across a later lane res
 The case ``tests/cases/bad_count`` holds a wrong expected count, and the bench
 must fail on it (``make sim-tb TB_TEST=bad_count``).
 
-In run 005 every run passes on the RTL, with 100% of lines and branches and
-all 30 mutants caught. On the synthesized netlist all 11 pass. On the final
-netlist test=lanes fails in its ``scan_clk`` part, where a fail capture
-reached the port 20 ``scan_clk`` cycles after its lane words against the 14
-that the bench allowed then. The bench now allows 14 to 22, for the words that
-each buffer brings over from the functional clocks, and that case has not
-been run again on the final netlist.
+In run 007 every run passes on the RTL, with 100% of lines and branches
+covered and all 30 mutants caught, the 20 control mutants among them. All 11
+runs also pass on the synthesized and on the final netlist, each from three
+random start states and from all ones. In run 005 test=lanes had failed on the
+final netlist in its ``scan_clk`` part, where a fail capture reached the port
+20 ``scan_clk`` cycles after its lane words against the 14 that the bench
+allowed then. The bench now allows 14 to 22, for the words that each buffer
+brings over from the functional clocks.
 
 Project checks
 ~~~~~~~~~~~~~~
 
 Our own scripts cover the targets that the sign-off command does not measure.
 ``make checks`` runs them on the final layout, and each one fails on its
-faulty input in ``tests/cases``.
+faulty input in ``tests/cases``. All of them pass on the layout of run 007.
 
 =================  ====================================================================
 Check              Definition
