@@ -36,7 +36,8 @@ Every clocked input and output is timed on the rising edge.
 Scan chains 0 to 7 hold clk_core registers and chains 8 to 11 hold the
 registers of rxclk0 to rxclk3. The ASAP7 scan flop has an inverting output, so
 the value at ``scan_out`` is the shifted bit or its complement, fixed for each
-chain by its length.
+chain by the number of inversions along it. In the layout of run 007 every
+chain delivers the complement.
 
 Lane words
 ----------
