@@ -102,7 +102,7 @@ check-outline:
 
 # Chains are read from the stitched netlist of the final layout and flushed in
 # the simulator with the kit's cell models.
-check-scan: $(SIM_NETLIST_MODELS)
+check-scan: $(SIM_NETLIST_MODELS) $(SIM_MACRO_DIR)/fakeram_256x64.v $(SIM_MACRO_DIR)/fakeram_256x128.v
 	@mkdir -p $(SCAN_DIR)
 	LAYOUT=$(CHECK_DEF) NETLIST=$(SCAN_NETLIST) $(OPENROAD) -no_init -no_splash -exit scripts/scan_netlist.tcl \
 	    > $(SCAN_DIR)/netlist.log 2>&1 || { tail -n 5 $(SCAN_DIR)/netlist.log; exit 1; }
@@ -111,7 +111,7 @@ check-scan: $(SIM_NETLIST_MODELS)
 	    > $(SCAN_DIR)/sim.log 2>&1; status=$$?; grep -v '^warning' $(SCAN_DIR)/sim.log | tail -n 15; \
 	    [ $$status -eq 0 ] && grep -q '^SCAN PASS' $(SCAN_DIR)/sim.log
 
-check-xcheck:
+check-xcheck: $(SIM_MACRO_DIR)/fakeram_256x64.v $(SIM_MACRO_DIR)/fakeram_256x128.v
 	@mkdir -p $(CHECKS_DIR)
 	$(call SIM_RUN,rha_xcheck_tb,$(RTL_FILES) tests/xcheck/rha_xcheck_tb.sv,) \
 	    > $(CHECKS_DIR)/xcheck.log 2>&1; status=$$?; tail -n 4 $(CHECKS_DIR)/xcheck.log; \
