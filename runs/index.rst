@@ -14,6 +14,7 @@ Run  Date        Stage reached      WNS       TNS    Hold WNS  Overflow  DRC    
 005  2026-12-25  GDS, sign-off      +123.7    0      -5.5      0         0      7,748        first whole sign-off
 006  2026-12-25  floorplan          n/a       n/a    n/a       n/a       n/a    n/a          outline at RTL freeze
 007  2026-12-25  GDS, sign-off      +117.7    0      +3.3      0         0      7,775        SIGNOFF PASS
+008  2026-12-25  GDS, sign-off      +117.7    0      +3.3      0         0      7,775        clean checkout, PASS
 ===  ==========  =================  ========  =====  ========  ========  =====  ===========  ===========================
 
 - 001: first synthesis and the buffer depth.
@@ -23,3 +24,4 @@ Run  Date        Stage reached      WNS       TNS    Hold WNS  Overflow  DRC    
 - 005: first whole sign-off run on a routed layout.
 - 006: the outline at RTL freeze.
 - 007: whole sign-off passes, with the project's own checks.
+- 008: make signoff from a clean checkout reproduces run 007.

@@ -15,8 +15,9 @@ pairs flush with the south edge with their pins facing the bank channels, the
 queue at the east end, the lanes in the north band under their pins.*
 
 **Status: SIGNOFF PASS (run 007, layout scripts at commit bfbd04b, RTL frozen
-at commit f1b6c89), and every project check passes on that layout.** One item
-stays open: the size estimate (below).
+at commit f1b6c89), reproduced by `make signoff` from a clean checkout (run
+008), and every project check passes on that layout.** One item stays open:
+the size estimate (below).
 
 ## Targets
 
