@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 102000
+cells = 76000
 
 [timing]
 max_delay_ns = 0.5
@@ -68,3 +68,10 @@ macro_mw.fakeram_256x128 = 6.0
 [[goal]]
 figure = "bench_records_per_us"
 min = 531
+
+# OUTLINE
+# The 4:1 strip at 54% starting utilization, fixed at RTL freeze: 340.200 x 85.050 um.
+[[goal]]
+figure = "die_area_um2"
+min = 28933
+max = 28935
