@@ -2,6 +2,7 @@
 # every result from a clean checkout and runs sign-off.
 
 include flow/flow.mk
+include $(sort $(wildcard mk/*.mk))
 
 PYTHON    ?= python3
 SIGNOFF   ?= signoff
@@ -11,7 +12,7 @@ SO_BUILD  := build/signoff
 .PHONY: ci test-model lint-rtl lint-rtl-bad signoff-ci signoff-early equiv-ci model signoff clean
 
 # LANDING CHECKS
-ci: test-model lint-rtl lint-rtl-bad signoff-ci synth flow-placed equiv-ci signoff-early flow-check flow-check-bad flow-placed-bad checks-bad-ci check-xcheck unit-benches bench-bad
+ci: test-model lint-rtl lint-rtl-bad signoff-ci synth flow-placed equiv-ci signoff-early flow-check flow-check-bad flow-placed-bad checks-bad-ci check-xcheck check-latency unit-benches bench-bad
 	@echo "ci: every landing check passed"
 
 test-model:
@@ -76,7 +77,7 @@ SCAN_NETLIST  := $(SCAN_DIR)/rha_stitched.v
 
 .PHONY: checks check-clocks check-gray check-vt check-outline check-scan check-xcheck checks-bad checks-bad-ci
 
-checks: check-clocks check-gray check-vt check-outline check-scan check-xcheck
+checks: check-clocks check-gray check-vt check-outline check-scan check-xcheck check-latency
 
 # Insertion, skew and clock-path slew in both modes at both corners.
 check-clocks:
@@ -151,3 +152,4 @@ checks-bad-ci: $(SIM_NETLIST_MODELS) $(SIM_MACRO_DIR)/fakeram_256x64.v $(SIM_MAC
 	$(call expect_failure,open_chain,$(BAD_OPEN_CHAIN),tests/cases/scan_shift/open_chain.expected)
 	$(call expect_failure,stuck_enable,$(BAD_STUCK_ENABLE),tests/cases/scan_shift/stuck_enable.expected)
 	$(call expect_failure,xcheck,$(BAD_XCHECK),tests/cases/xcheck/expected)
+	$(MAKE) --no-print-directory check-latency-bad
