@@ -191,3 +191,26 @@ bench-bad:
 	@if $(MAKE) --no-print-directory sim-tb TB_TEST=bad_count > $(SIM_LOG_DIR)/bad_count.out 2>&1; then \
 	    echo "bench-bad: the wrong case passed"; exit 1; fi
 	@grep -q 'BENCH FAIL' $(SIM_LOG_DIR)/bad_count.log && echo "bench-bad: the wrong case failed as expected"
+
+# UNIT SIZES
+# A second synthesis of the same RTL with every module kept, only for the specification's
+# size table. The layout is built from the flat netlist above. The build must drop no
+# constraint, or the crossings would be timed as ordinary paths.
+UNITS_DIR = $(SYNTH_DIR)/units
+UNITS_TABLE = $(UNITS_DIR)/units.csv
+UNITS_WORDS = $(patsubst $(SYNTH_DIR)/%,$(UNITS_DIR)/%,$(SYNTH_WORDS)) -units $(UNITS_TABLE)
+
+.PHONY: synth-units
+synth-units: $(UNITS_TABLE)
+
+$(UNITS_DIR)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ $(SYNTH) --version; sha256sum $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/synth_units.tcl; echo "$(UNITS_WORDS)"; } > $@.new
+	$(update_stamp)
+
+$(UNITS_TABLE): $(UNITS_DIR)/inputs.sha256
+	@rm -rf $@ $(UNITS_DIR)/stages
+	$(SYNTH) tools/synth_units.tcl $(UNITS_WORDS) $(RTL_FILES) > $(UNITS_DIR)/synth.log 2>&1 \
+	    || { rm -f $@; tail -n 40 $(UNITS_DIR)/synth.log; exit 1; }
+	@if grep -E '\[SDC-002\]' $(UNITS_DIR)/synth.log; then rm -f $@; echo "synth-units: a constraint was dropped"; exit 1; fi
+	@cat $(UNITS_DIR)/reports/summary.txt
