@@ -8,6 +8,8 @@ PYTHON    ?= python3
 SIGNOFF   ?= signoff
 CONFIG_SO := signoff/rha.toml
 SO_BUILD  := build/signoff
+# --record renews runs/signoff.csv (outside CI)
+SIGNOFF_FLAGS ?=
 
 .PHONY: ci test-model lint-rtl lint-rtl-bad signoff-ci signoff-early equiv-ci model signoff clean
 
@@ -50,7 +52,8 @@ signoff-early: flow-placed
 # planted faults, then the sign-off command.
 signoff: synth flow-final flow-handoff
 	status=0; $(MAKE) -k checks checks-bad flow-route-bad || status=1; \
-	    $(SIGNOFF) run $(CONFIG_SO) --out $(SO_BUILD)/rha -j 4 || status=1; exit $$status
+	    $(SIGNOFF) run $(CONFIG_SO) --out $(SO_BUILD)/rha -j 4 $(SIGNOFF_FLAGS) || status=1; \
+	    $(MAKE) size-tables || status=1; exit $$status
 
 # PROTOCOL MODELS (outside CI)
 model:
@@ -140,6 +143,10 @@ BAD_STUCK_ENABLE = $(PYTHON) scripts/scan_shift.py tests/cases/scan_shift/rha_st
                    $(call SIM_NETLIST_RUN,rha_scan_tb,tests/cases/scan_shift/rha_stuck_enable.v tests/scan/rha_scan_tb.sv,+incdir+$(CHECKS_DIR)/bad)
 BAD_XCHECK = $(call SIM_RUN,rha_xcheck_tb,tests/cases/xcheck/rha_unreset.sv tests/xcheck/rha_xcheck_tb.sv,)
 
+SIZE_TABLE_BAD = $(PYTHON) scripts/size_table.py --units tests/cases/size_table/units_without_bank.csv \
+                     --flat-summary tests/cases/size_table/summary.txt --netlist tests/cases/size_table/rha.v \
+                     --layout tests/cases/size_table/layout.def --figures tests/cases/size_table/figures.json
+
 # The clock and Gray bus cases need a layout with clock trees, so CI leaves them
 # to make signoff.
 checks-bad: checks-bad-ci
@@ -153,3 +160,18 @@ checks-bad-ci: $(SIM_NETLIST_MODELS) $(SIM_MACRO_DIR)/fakeram_256x64.v $(SIM_MAC
 	$(call expect_failure,stuck_enable,$(BAD_STUCK_ENABLE),tests/cases/scan_shift/stuck_enable.expected)
 	$(call expect_failure,xcheck,$(BAD_XCHECK),tests/cases/xcheck/expected)
 	$(MAKE) --no-print-directory check-latency-bad
+	$(call expect_failure,size_table,$(SIZE_TABLE_BAD),tests/cases/size_table/expected)
+
+# DOCUMENT TABLES
+# The size tables of the specification and the pin table of the integration notes
+# are generated from the build. The pin table is committed as doc/pins.rst.
+DOC_RUN ?= $(error name the run that built the layout: make doc-tables DOC_RUN=NNN)
+
+.PHONY: size-tables doc-tables
+size-tables: synth-units
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/size_table.py --figures $(SO_BUILD)/rha/report.json > $(CHECKS_DIR)/size_tables.rst
+	@cat $(CHECKS_DIR)/size_tables.rst
+
+doc-tables: size-tables
+	$(PYTHON) scripts/pin_table.py $(CHECK_DEF) --run $(DOC_RUN) > doc/pins.rst
