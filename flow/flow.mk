@@ -153,28 +153,42 @@ $(FLOW_BUILD)/routed_timing.rpt: $(RESULTS)/5_1_grt.odb $(FLOW_DIR)/report_route
 	cp $(REPORTS)/routed_timing.rpt $@
 
 # HAND-OFF VIEWS
-# GDS, netlist, SPEF and SDC come from the final stage. The timing models and
-# the abstract are written in one session a corner, from a copy of the
-# functional SDC without set_driving_cell.
-HANDOFF := $(PROJECT_DIR)/build/handoff
-VIEW_CORNERS := slow typical fast
+# GDS, netlist and SPEF are copies of the final stage's files. The hand-off SDC
+# of each mode is written from the final layout with its reference pins spelled
+# out (rules in mk/handoff_sdc.mk). Each timing model is written in a session of
+# its own, with one corner's libraries and a copy of its mode's SDC without
+# set_driving_cell. The shift models are there because the chip times scan
+# through the block. The abstract comes with the first model.
+HANDOFF ?= $(PROJECT_DIR)/build/handoff
+VIEW_LOGS ?= $(LOGS)
+VIEW_SDC_DIR ?= $(FLOW_BUILD)/views
+VIEW_MODELS := func_slow func_typical func_fast shift_slow shift_fast
+VIEW_LIBS := $(foreach view,$(VIEW_MODELS),$(HANDOFF)/rha_$(view).lib)
 
-$(HANDOFF)/rha_func_views.sdc: $(FLOW_SDC)
-	@mkdir -p $(HANDOFF)
+$(VIEW_SDC_DIR)/rha_func_views.sdc: $(FLOW_SDC)
+$(VIEW_SDC_DIR)/rha_shift_views.sdc: $(SHIFT_SDC)
+$(VIEW_SDC_DIR)/rha_func_views.sdc $(VIEW_SDC_DIR)/rha_shift_views.sdc:
+	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(HANDOFF)/rha.lef: $(RESULTS)/6_final.def $(HANDOFF)/rha_func_views.sdc $(FLOW_DIR)/write_views.tcl
-	for corner in $(VIEW_CORNERS); do \
-		VIEW_CORNER=$$corner VIEW_SDC=$(HANDOFF)/rha_func_views.sdc VIEW_DIR=$(HANDOFF) \
-		$(RUN_SCRIPT)$(FLOW_DIR)/write_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner || exit 1; \
-	done
+# $(call write_view,MODE,CORNER)
+write_view = mkdir -p $(HANDOFF) && VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(abspath $(VIEW_SDC_DIR)/rha_$(1)_views.sdc) \
+	VIEW_DIR=$(abspath $(HANDOFF)) $(RUN_SCRIPT)$(FLOW_DIR)/write_views.tcl RUN_LOG_NAME_STEM=7_views_$(1)_$(2) \
+	LOG_DIR=$(abspath $(VIEW_LOGS))
 
-$(HANDOFF)/rha.gds: $(RESULTS)/6_final.gds $(HANDOFF)/rha.lef
+$(HANDOFF)/rha_func_slow.lib $(HANDOFF)/rha.lef &: $(RESULTS)/6_final.def $(VIEW_SDC_DIR)/rha_func_views.sdc $(FLOW_DIR)/write_views.tcl
+	$(call write_view,func,slow)
+
+$(HANDOFF)/rha_func_%.lib: $(RESULTS)/6_final.def $(VIEW_SDC_DIR)/rha_func_views.sdc $(FLOW_DIR)/write_views.tcl
+	$(call write_view,func,$*)
+
+$(HANDOFF)/rha_shift_%.lib: $(RESULTS)/6_final.def $(VIEW_SDC_DIR)/rha_shift_views.sdc $(FLOW_DIR)/write_views.tcl
+	$(call write_view,shift,$*)
+
+$(HANDOFF)/rha.gds: $(RESULTS)/6_final.gds $(HANDOFF)/rha.lef $(VIEW_LIBS) $(HANDOFF)/rha_func.sdc $(HANDOFF)/rha_shift.sdc
 	cp $(RESULTS)/6_final.gds $@
 	cp $(RESULTS)/6_final.v $(HANDOFF)/rha.v
 	cp $(RESULTS)/6_final.spef $(HANDOFF)/rha.spef
-	cp $(FLOW_SDC) $(HANDOFF)/rha_func.sdc
-	cp $(SHIFT_SDC) $(HANDOFF)/rha_shift.sdc
 
 # TARGETS
 flow-floorplan: $(RESULTS)/2_floorplan.odb

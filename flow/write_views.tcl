@@ -1,9 +1,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 
-# ONE CORNER
+# ONE MODE AND CORNER
 # Each view is written in a session with only its corner's libraries, because
 # with several corners loaded a view can take another corner's clock-to-output.
+set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 switch $corner {
   slow { set libraries $::env(SLOW_LIB_FILES) }
@@ -25,7 +26,8 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 set views $::env(VIEW_DIR)
-write_timing_model -library_name rha_$corner -cell_name rha $views/rha_$corner.lib
-if {$corner eq "slow"} {
+set name rha_${mode}_$corner
+write_timing_model -library_name $name -cell_name rha $views/$name.lib
+if {$mode eq "func" && $corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/rha.lef
 }
