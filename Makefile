@@ -50,10 +50,12 @@ signoff-early: flow-placed
 # Every result is rebuilt from the committed files: synthesis, the layout to GDS
 # with its ECO stage, the hand-off views, the project's own checks and their
 # planted faults, then the sign-off command.
+# The hand-off SDC check and the size tables compare with the sign-off run's
+# figures, so they come after it.
 signoff: synth flow-final flow-handoff
 	status=0; $(MAKE) -k checks checks-bad flow-route-bad || status=1; \
 	    $(SIGNOFF) run $(CONFIG_SO) --out $(SO_BUILD)/rha -j 4 $(SIGNOFF_FLAGS) || status=1; \
-	    $(MAKE) size-tables || status=1; exit $$status
+	    $(MAKE) -k checks-after || status=1; exit $$status
 
 # PROTOCOL MODELS (outside CI)
 model:
@@ -78,9 +80,11 @@ CHECK_STA      = LAYOUT=$(CHECK_DEF) SPEF=$(CHECK_SPEF) EB_DEPTH=$(EB_DEPTH) tim
 SCAN_DIR      := $(CHECKS_DIR)/scan
 SCAN_NETLIST  := $(SCAN_DIR)/rha_stitched.v
 
-.PHONY: checks check-clocks check-gray check-vt check-outline check-scan check-xcheck checks-bad checks-bad-ci
+.PHONY: checks checks-after check-clocks check-gray check-vt check-outline check-scan check-xcheck checks-bad checks-bad-ci
 
-checks: check-clocks check-gray check-vt check-outline check-scan check-xcheck check-latency
+checks: check-clocks check-gray check-vt check-outline check-scan check-xcheck check-latency check-model-arcs check-lef
+
+checks-after: check-handoff-sdc check-handoff-sdc-bad size-tables
 
 # Insertion, skew and clock-path slew in both modes at both corners.
 check-clocks:
@@ -149,7 +153,7 @@ SIZE_TABLE_BAD = $(PYTHON) scripts/size_table.py --units tests/cases/size_table/
 
 # The clock and Gray bus cases need a layout with clock trees, so CI leaves them
 # to make signoff.
-checks-bad: checks-bad-ci
+checks-bad: checks-bad-ci check-model-arcs-bad check-lef-bad
 	$(call expect_failure,clock_report,$(BAD_CLOCKS),tests/cases/clock_report/expected)
 	$(call expect_failure,gray_skew,$(BAD_GRAY),tests/cases/gray_skew/expected)
 

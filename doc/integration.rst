@@ -16,10 +16,10 @@ record not applicable). The project's own checks pass on the same layout. The
 worst setup slack is +117.7 ps at SS and the worst hold slack +3.3 ps at FF,
 over both modes.
 
-One item stays open. The block has 37,833 placed cells against the
-requirements' estimate of about 51,000. No allowed buffer depth reaches that
-figure, and no logic is added to reach it. The known weaknesses are listed at
-the end of these notes.
+The block has 37,833 placed cells against the requirements' estimate of
+about 51,000, with the elastic buffers at their largest allowed depth and no
+logic added or cut (Mannheim-RHA specification, Size). The known weaknesses
+are listed at the end of these notes.
 
 Outline and pins
 ----------------
@@ -48,7 +48,11 @@ west        ``clk_core`` and ``scan_clk`` on M6 at mid-height, the resets on
             ``scan_out`` on M4 below
 ==========  ==================================================================
 
-The pin positions are taken from the block's LEF, not from this table.
+The table below is generated from the final DEF (``make doc-tables``). Each
+position is the pin's center along its edge, from the die's south-west corner.
+In shift mode every port is timed on scan_clk.
+
+.. include:: pins.rst
 
 Port timing
 -----------
@@ -348,8 +352,13 @@ SRAM load counted (eight 256x64)       3.5 mW each
 SRAM load counted (256x128 queue)      6 mW
 power on the workload at TT            68.7 mW, of which 60.9 mW are the
                                        macros' own figures
+supply current on the workload at TT   98 mA on VDD and on VSS (68.7 mW at
+                                       0.70 V)
 static drop, VDD                       0.64% (4.47 mV)
 static drop, VSS                       0.74% (5.16 mV)
+share of the 3% drop budget            0.74 points, so 2.26 points are left
+                                       for the chip's grid down to the feed
+                                       points
 =====================================  ======================================
 
 The block keeps its static IR drop under 3% of the supply on each rail,
@@ -366,18 +375,20 @@ The block has 12 scan chains. Chains 0 to 7 hold clk_core registers and
 chain 8 + N holds the registers of rxclkN. ``scan_clk`` runs at 100 MHz, and
 ``test_mode`` is static in each mode.
 
-=============  =========================  =========================
-Chain          Length                     Output polarity
-=============  =========================  =========================
-0 to 7         931 flops each             complement
-8 to 11        1,695 flops each           complement
-=============  =========================  =========================
+=========  ==================================  ================  ===============  ==========
+Chain      Pins                                Length            Output polarity  Full load
+=========  ==================================  ================  ===============  ==========
+0 to 7     ``scan_in[N]`` to ``scan_out[N]``   931 flops each    complement       9.31 us
+8 to 11    ``scan_in[N]`` to ``scan_out[N]``   1,695 flops each  complement       16.95 us
+=========  ==================================  ================  ===============  ==========
 
-The ASAP7 scan flop has an inverting output, so each chain gives the shifted
-bit or its complement at ``scan_out``, fixed by the inversions along it. The
-table counts them in the final netlist of run 007, where a shift of 256 bits
-through every chain passes in the simulator. A full load of the longest chain
-takes 16.95 us.
+A shift needs ``test_mode`` and ``scan_en`` high and ``scan_clk`` at 100 MHz,
+one bit a cycle on every chain at once, so a full load of all chains takes
+16.95 us. The ASAP7 scan flop has an inverting output, so each chain gives the
+shifted bit or its complement at ``scan_out``, fixed by the inversions along
+it. The table counts them in the final netlist of run 007, where a shift of
+256 bits through every chain passes in the simulator. The pins' positions are
+in the pin table.
 
 Gray-bus skew
 -------------
@@ -461,38 +472,124 @@ on the routed layout of run 007, in ps.
 Hand-off views
 --------------
 
-``make signoff`` builds the views below from a clean checkout, after the
-layout and before the sign-off command, into ``build/handoff/``. The views
-there come from the final database of run 007. The GDS, netlist and SPEF
-are copies of that run's final files, the SDC files are the block's own
-constraints, and the LEF and the timing models were written from the same
-database.
+``make signoff`` builds the views below from a clean checkout into
+``build/handoff/``, after the layout and before the sign-off command
+(``make flow-handoff`` alone once the layout is built). They need none of this
+repository's tools to be read.
 
-===================  ================================================  =========================
-View                 Contents                                          File
-===================  ================================================  =========================
+===================  ================================================  ==========================
+View                 Contents                                          Files
+===================  ================================================  ==========================
 GDS                  the block's layout with its standard cells. The   ``rha.gds``
                      SRAM macros have only LEF and Liberty views, so
                      they are empty cells of their own names
-LEF                  abstract with pins, M1 to M7 obstructions and     ``rha.lef``
-                     the M7 supply straps as pins
-Liberty              timing model of func mode at SS, TT and FF, one   ``rha_slow.lib``,
-                     file per corner. It rests on typical-only SRAM    ``rha_typical.lib``,
-                     views and is an estimate at SS and FF             ``rha_fast.lib``
+LEF                  abstract with the die's size, every pin on its    ``rha.lef``
+                     DEF layer and position, M1 to M7 obstructions
+                     and the M7 supply straps as pins
+Liberty, func        timing model at SS, TT and FF, one file a         ``rha_func_slow.lib``,
+                     corner                                            ``rha_func_typical.lib``,
+                                                                       ``rha_func_fast.lib``
+Liberty, shift       timing model at SS and FF, for scan timing at     ``rha_shift_slow.lib``,
+                     the chip. No typical shift model is written       ``rha_shift_fast.lib``
 netlist              final Verilog netlist with scan                   ``rha.v``
 SPEF                 parasitics of the routed layout, one extraction   ``rha.spef``
                      for every corner
-SDC                  constraints for func and shift                    ``rha_func.sdc``,
+SDC                  stand-alone constraints for func and shift        ``rha_func.sdc``,
                                                                        ``rha_shift.sdc``
-===================  ================================================  =========================
+===================  ================================================  ==========================
 
-The timing model leaves out the path exceptions that end inside the block,
-such as the synchronizer bounds, so it can be tighter than the block's own
-timing. The models and the LEF are written with ``rha_func_views.sdc``, a
-copy of the functional SDC without ``set_driving_cell`` that stays in the same
-folder and is not a view. Both SDC files source the sign-off command's SDC
-procedures for the ports' mean clock arrival, so they read only where that
-command is installed.
+Stand-alone constraints
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's own constraints in ``constraints/`` count the result and scan
+port delays from the mean clock arrival at the port registers, through
+procedures of the sign-off command. The hand-off SDC of each mode is written
+from them on the final layout (``scripts/handoff_sdc.tcl``, with both corners
+loaded) and holds plain SDC only. It has the same clocks, uncertainty,
+derates, case analysis, port environment, port delays, crossings and
+exceptions, in ps and fF. Every port delay names its reference pin, the
+clock pin of the register nearest the clock's mean arrival at both corners,
+and the file's header gives each clock's reference pin with the mean arrival
+that it stands for.
+
+``make check-handoff-sdc`` reads each file back in plain STA with only the
+hand-off netlist, SPEF and the kit's Liberty, one corner a session, and sets
+its worst slack against sign-off's in the same mode and corner. The limit is
+2% of the clk_core period (18.8 ps).
+
+=====  ======  ==================  ==================  =================  =================
+Mode   Corner  Setup, hand-off ps  Setup, sign-off ps  Hold, hand-off ps  Hold, sign-off ps
+=====  ======  ==================  ==================  =================  =================
+func   SS      +107.8              +117.7              +17.2              +17.2
+func   FF      +313.7              +317.7              +5.0               +3.3
+shift  SS      +244.6              +249.0              +6.5               +9.1
+shift  FF      +364.0              +365.5              +4.5               +3.3
+=====  ======  ==================  ==================  =================  =================
+
+The mean clock arrivals in the header lie within 7.3 ps of sign-off's.
+
+The read-back uses the flow's extraction and sign-off extracts its own, which
+accounts for the 9.9 ps at func SS on the same path. In shift mode
+``scan_en`` is held at 1, and OpenSTA then passes no clock edge through the
+ASAP7 clock gates, which leaves 16,563 registers untimed. The read-back frees
+``scan_en`` in that mode, as sign-off's own timing does, and an integrator
+reading the shift SDC in OpenSTA must do the same.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in a session with only its corner's libraries, from a
+copy of its mode's SDC without ``set_driving_cell``, so no driving cell is
+counted into the arcs. The models leave out the path exceptions that end
+inside the block, such as the synchronizer bounds, so they can be tighter
+than the block's own timing. Their delay arcs carry no derate, and the chip
+derates them as it does any other cell.
+
+``make check-model-arcs`` sets the main arcs of every model against flat STA
+of the final layout at the same corner and mode, with zero port delays, a
+40 ps input slew and no load outside the block, which is a point of every
+table. The tolerance is 5 ps on times and 5% on capacitance, at every bit.
+One gap is larger, on the safe side, and is allowed in
+``signoff/model_arcs.allow``: the setup of ``res_ready``, where the model is
+17.8 ps pessimistic. The router's timer writes the models and gives an
+OA331x1 on that path, with two of its inputs on one net, about 12 ps more
+delay than the sign-off timer. The rest of the gap is not explained. The
+table gives the functional model at SS.
+
+======================  ==============  ========  =========  ========  ======
+Arc                     Ports           Clock     Model ps   Flat ps   Gap ps
+======================  ==============  ========  =========  ========  ======
+setup                   ``lane0_data``  rxclk0    41.89      42.24     -0.41
+hold                    ``lane0_data``  rxclk0    68.84      68.96     -0.16
+setup                   ``lane1_data``  rxclk1    26.07      26.43     -0.40
+hold                    ``lane1_data``  rxclk1    54.93      54.96     -0.07
+setup                   ``lane2_data``  rxclk2    59.16      59.51     -0.35
+hold                    ``lane2_data``  rxclk2    46.51      47.10     -0.60
+setup                   ``lane3_data``  rxclk3    98.27      98.67     -0.42
+hold                    ``lane3_data``  rxclk3    18.46      19.10     -0.65
+setup                   ``res_ready``   clk_core  120.29     102.52    +17.77
+hold                    ``res_ready``   clk_core  111.48     111.56    -0.08
+clock to output, late   ``res_data``    clk_core  381.70     381.64    +0.40
+clock to output, early  ``res_data``    clk_core  310.68     310.52    +0.20
+clock to output, late   ``res_valid``   clk_core  421.54     421.52    +0.02
+clock to output, early  ``res_valid``   clk_core  392.84     392.69    +0.15
+======================  ==============  ========  =========  ========  ======
+
+The model and flat figures are the worst bit of each group, and the gap is
+the largest at any one bit. Setup and hold carry the SDC's derates and no
+clock uncertainty, and clock-to-output is taken without derates. The clock
+pins' capacitance is the same in the model and in the layout: 3.030 fF on
+``clk_core``, 0.617 to 0.646 fF on the lane clocks and 5.549 fF on
+``scan_clk`` at SS. The other four models agree as closely, with the
+``res_ready`` setup gap at 12.2 ps (func TT), 8.7 ps (func FF), 17.9 ps
+(shift SS) and 8.7 ps (shift FF), and ``scan_in`` and ``scan_out`` within
+0.9 ps in shift mode.
+
+No path in this table passes through an SRAM. ``make check-lef`` compares the
+abstract with the final DEF: the size equals the die, all 301 pins match in
+layer and position within 1 nm, no pin is extra, and the obstructions cover
+every wire and via on M1 to M7. Both checks fail on their planted copies (an
+arc 12 ps short, a pin moved by 0.216 um).
 
 Known weaknesses
 ----------------
@@ -510,3 +607,9 @@ Known weaknesses
   synthesized one) and its RTL check (final netlist against the RTL) pass in
   run 007. Both hold ``scan_en`` and ``test_mode`` at 0 and leave
   ``scan_out`` out, which the scan shift check covers.
+- The timing models give ``res_ready`` a setup up to 17.9 ps longer than
+  flat timing of the layout. The error is on the safe side, and its cause is
+  only partly known (Timing models).
+- Read in OpenSTA as written, the shift SDC leaves the registers behind the
+  clock gates untimed, because ``scan_en`` is held at 1. Free ``scan_en`` to
+  time them.
