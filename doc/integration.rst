@@ -523,10 +523,10 @@ Mode   Corner  Setup, hand-off ps  Setup, sign-off ps  Hold, hand-off ps  Hold, 
 func   SS      +107.8              +117.7              +17.2              +17.2
 func   FF      +313.7              +317.7              +5.0               +3.3
 shift  SS      +244.6              +249.0              +6.5               +9.1
-shift  FF      +364.0              +365.5              +4.5               +3.3
+shift  FF      +364.0              +365.5              +5.0               +3.3
 =====  ======  ==================  ==================  =================  =================
 
-The mean clock arrivals in the header lie within 7.3 ps of sign-off's.
+The mean clock arrivals in the header lie within 6.4 ps of sign-off's.
 
 The read-back uses the flow's extraction and sign-off extracts its own, which
 accounts for the 9.9 ps at func SS on the same path. In shift mode

@@ -22,13 +22,12 @@ HANDOFF_CHECK_DIR  = $(CHECKS_DIR)/handoff_sdc
 
 handoff-sdc: $(HANDOFF_SDC_FILES)
 
-# The final stage writes its database and DEF together. OpenROAD cannot read
-# that database's revision, so the session reads the DEF.
+# The session reads the DEF that the final stage writes with its database.
 $(HANDOFF_SDC_DIR)/rha_%.sdc: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef constraints/rha_%.sdc scripts/handoff_sdc.tcl
 	@mkdir -p $(HANDOFF_CHECK_DIR)
 	LAYOUT=$(RESULTS)/6_final.def SPEF=$(RESULTS)/6_final.spef SDC=constraints/rha_$*.sdc HANDOFF_SDC=$(abspath $@) \
 	    SLOW_LIBS="$(call handoff_libs,SS)" FAST_LIBS="$(call handoff_libs,FF)" PLATFORM_DIR=$(PLATFORM_DIR) \
-	    timeout 1800 $(OPENROAD) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_sdc.tcl \
+	    timeout 1800 $(OPENROAD_EXE) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_sdc.tcl \
 	    > $(HANDOFF_CHECK_DIR)/write_$*.log 2>&1 || { tail -n 20 $(HANDOFF_CHECK_DIR)/write_$*.log; rm -f $@; exit 1; }
 	@grep -E '^(reference|wrote) ' $(HANDOFF_CHECK_DIR)/write_$*.log
 

@@ -74,10 +74,17 @@ close $stream
 file delete $body
 
 # Both corners hold a fakeram library of the same name, so each macro derate is
-# written twice. The second copy is dropped.
+# written twice. The second copy is dropped. The writer's own comments go, and a
+# driving cell loses its library name, which would tie the file to one corner.
 set seen [dict create]
 set kept {}
 foreach line [split $written \n] {
+  if {[string match "#*" $line]} {
+    continue
+  }
+  if {[string match "set_driving_cell *" $line]} {
+    regsub { -library \S+} $line {} line
+  }
   if {[string match "set_timing_derate *" $line]} {
     if {[dict exists $seen $line]} {
       continue
