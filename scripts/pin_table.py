@@ -11,8 +11,8 @@ CLOCKS = [
     (r"res_(data|valid|ready)", lambda m: "clk_core"),
     (r"clk_core|scan_clk", lambda m: "own root"),
     (r"scan_(in|out)", None),
-    (r"core_rst_n|lane\d_rst_n|test_mode", lambda m: "none (asynchronous or static)"),
-    (r"scan_en", lambda m: "scan_clk"),
+    (r"core_rst_n|lane\d_rst_n", lambda m: "none (asynchronous)"),
+    (r"test_mode|scan_en", lambda m: "none (static)"),
 ]
 
 
