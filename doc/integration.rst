@@ -10,9 +10,10 @@ clocks. It takes one clk_core and its set of resets, lanes and scan pins.
 The ports, records and registers are specified in Mannheim-RHA interface, and
 the design behind them in Mannheim-RHA specification.
 
-Every figure below comes from run 007, in which the block passes sign-off
-(SIGNOFF PASS, 29 checks passed, with frozen, antenna, levels, faults and
-record not applicable). The project's own checks pass on the same layout. The
+Every figure below comes from run 009, the ``make signoff`` of release 1.0
+from a clean clone, in which the block passes sign-off (SIGNOFF PASS) and
+every project check passes. Run 010 on the same build passed sign-off's
+release bars. The layout is the one of run 007, byte for byte in its DEF. The
 worst setup slack is +117.7 ps at SS and the worst hold slack +3.3 ps at FF,
 over both modes.
 
@@ -88,7 +89,7 @@ clock, so the SerDes must hold the 0.1 to 0.8 ns window at the block's pins
 with its clock and data routing included.
 
 =====================================  ==================================================
-Port figure (run 007)                  Value
+Port figure (run 009)                  Value
 =====================================  ==================================================
 result port output setup at SS         +210 ps (``res_valid``)
 result port output hold at FF          +49 ps (``res_data[19]``)
@@ -346,7 +347,7 @@ y = 16.2 + 21.6k um from the block's south edge. That gives 108 feed points
 per net, in 4 rows of 27.
 
 =====================================  ======================================
-Item (run 007)                         Value
+Item (run 009)                         Value
 =====================================  ======================================
 SRAM load counted (eight 256x64)       3.5 mW each
 SRAM load counted (256x128 queue)      6 mW
@@ -362,7 +363,7 @@ share of the 3% drop budget            0.74 points, so 2.26 points are left
 =====================================  ======================================
 
 The block keeps its static IR drop under 3% of the supply on each rail,
-counted from the feed points. In run 007 each net is fed only at its 108 feed
+counted from the feed points. In run 009 each net is fed only at its 108 feed
 points, so the figures include the drop along the block's M7 straps between
 them. The chip's drop down to the feed points adds to it, and the chip must
 hold that share. The SRAM views are typical only, so power and drop are
@@ -386,7 +387,7 @@ A shift needs ``test_mode`` and ``scan_en`` high and ``scan_clk`` at 100 MHz,
 one bit a cycle on every chain at once, so a full load of all chains takes
 16.95 us. The ASAP7 scan flop has an inverting output, so each chain gives the
 shifted bit or its complement at ``scan_out``, fixed by the inversions along
-it. The table counts them in the final netlist of run 007, where a shift of
+it. The table counts them in the final netlist of run 009, where a shift of
 256 bits through every chain passes in the simulator. The pins' positions are
 in the pin table.
 
@@ -399,7 +400,7 @@ into rxclkN, 7 bits each at ``EB_DEPTH`` 48. The limits are a delay under
 bit-to-bit spread under 200 ps at that flop. The table gives the delay of the
 worst bit and the spread of the data arrivals, with the source clock's latency
 included. The figures come from our own Gray-bus script (``make check-gray``)
-on the routed layout of run 007, in ps.
+on the routed layout of run 009, in ps.
 
 .. list-table::
    :header-rows: 1
@@ -605,7 +606,7 @@ Known weaknesses
   because it cannot pair the copies that the clock tree step makes of the
   clock gates. Sign-off's own equivalence check (final netlist against the
   synthesized one) and its RTL check (final netlist against the RTL) pass in
-  run 007. Both hold ``scan_en`` and ``test_mode`` at 0 and leave
+  run 009. Both hold ``scan_en`` and ``test_mode`` at 0 and leave
   ``scan_out`` out, which the scan shift check covers.
 - The timing models give ``res_ready`` a setup up to 17.9 ps longer than
   flat timing of the layout. The error is on the safe side, and its cause is

@@ -9,7 +9,7 @@ the capture-link SerDes quad and the fail-memory controller. The block is one
 level, ``rha``, built flat on ASAP7 with clk_core at 1.0625 GHz (0.941 ns). It
 holds nine SRAM macros, eight ``fakeram_256x64`` counter banks and one
 ``fakeram_256x128`` correlation queue, and 37,833 placed standard cells (run
-007). The requirements estimated about 51,000, and Size explains the
+009). The requirements estimated about 51,000, and Size explains the
 difference.
 
 The ports, record formats, registers and the outcome wherever requests meet
@@ -891,7 +891,9 @@ macro area                               7,022 um2                        7,022 
 =======================================  ===============================  ==========================
 
 The requirements estimate about 51,000 placed standard cells. Sign-off run
-007 counts 37,833 placed and 33,691 synthesized. The buffer depth is the only
+009 counts 37,833 placed and 33,691 synthesized, the same as run 007. The
+planned size is therefore about 38,000 placed cells, and the locked limits set
+``cells`` to 76,000 as a ceiling at twice that figure, not as a size target. The buffer depth is the only
 sizing parameter, and ``EB_DEPTH`` is already at 48, the largest allowed. At
 depth 32 the core pipeline came to about 19,000 cells and each lane to about
 2,900, so no allowed depth reaches the estimate. No logic was added to reach
@@ -1075,7 +1077,8 @@ Project checks
 
 Our own scripts cover the targets that the sign-off command does not measure.
 ``make checks`` runs them on the final layout, and each one fails on its
-faulty input in ``tests/cases``. All of them pass on the layout of run 007.
+faulty input in ``tests/cases``. All of them pass on the layout of run 009,
+which is the layout of run 007.
 
 =================  ====================================================================
 Check              Definition
@@ -1100,6 +1103,13 @@ four-state         no control output unknown after reset, and ``res_data`` known
 fail latency       core cycles from the last lane buffer read of an isolated fail
                    capture to the edge that samples its record at the port, in an RTL
                    run of test=rows. The limit is 14
+timing models      the main arcs of each hand-off model against flat timing of the
+                   layout at its corner and mode, within 5 ps or 5% (integration notes,
+                   Timing models)
+abstract           the LEF's size, pins and obstructions against the final DEF
+hand-off SDC       worst setup and hold slack of each mode at SS and FF, read back in
+                   plain STA on the hand-off views, within 18.8 ps of sign-off's. It
+                   runs after the sign-off command
 =================  ====================================================================
 
 The floorplan and scan checker also holds the placed design to the macro,

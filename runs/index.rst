@@ -15,6 +15,8 @@ Run  Date        Stage reached      WNS       TNS    Hold WNS  Overflow  DRC    
 006  2026-12-25  floorplan          n/a       n/a    n/a       n/a       n/a    n/a          outline at RTL freeze
 007  2026-12-25  GDS, sign-off      +117.7    0      +3.3      0         0      7,775        SIGNOFF PASS
 008  2026-12-25  GDS, sign-off      +117.7    0      +3.3      0         0      7,775        clean checkout, PASS
+009  2026-12-25  GDS, sign-off      +117.7    0      +3.3      0         0      7,775        clean clone, recorded
+010  2026-12-25  release            +117.7    0      +3.3      0         0      7,775        --release, PASS
 ===  ==========  =================  ========  =====  ========  ========  =====  ===========  ===========================
 
 - 001: first synthesis and the buffer depth.
@@ -25,3 +27,5 @@ Run  Date        Stage reached      WNS       TNS    Hold WNS  Overflow  DRC    
 - 006: the outline at RTL freeze.
 - 007: whole sign-off passes, with the project's own checks.
 - 008: make signoff from a clean checkout reproduces run 007.
+- 009: make signoff from a clean clone on the new locked limits exits 0, recorded.
+- 010: the release run of 1.0 on run 009's build.

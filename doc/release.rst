@@ -1,0 +1,50 @@
+Mannheim-RHA release 1.0
+========================
+
+Release 1.0 is the ``rha`` block at commit 8ceb05e: the frozen RTL of
+commit f1b6c89, laid out on the frozen outline of 340.200 x 85.050 um on
+ASAP7, with clk_core at 1.0625 GHz.
+
+``make signoff`` in a clean clone of that commit, with an empty ``build/`` and
+an empty HOME, rebuilt synthesis, the layout to GDS with its ECO stage and the
+hand-off views, ran the project's checks and their planted faults and the
+sign-off command, and exited 0 (run 009)::
+
+    make signoff exit 0 wall 2533 s start 2026-12-25T23:04:13Z end 2026-12-25T23:46:26Z
+    SIGNOFF PASS rha: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+``signoff run signoff/rha.toml --release`` on the same build gave (run 010)::
+
+    signoff --release exit 0 wall 1322 s start 2026-12-25T23:48:20Z end 2026-12-26T00:10:22Z
+    SIGNOFF PASS rha: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Nothing is open. ``signoff/pending`` holds no row, and every target of the
+requirements is met with the figures in the README's table.
+
+Hand-off
+--------
+
+``make signoff`` writes the views into ``build/handoff/``: the GDS, the LEF
+abstract, timing models for the functional mode at SS, TT and FF and for
+scan shift at SS and FF, the final netlist, its SPEF and a stand-alone SDC for
+each mode. Mannheim-RHA integration notes give the pins, clocks, port budgets,
+resets, link requirements, power feed points, scan chains and Gray-bus figures
+for the chip, each from run 009, and the checks that hold the views to the
+layout.
+
+Known weaknesses
+----------------
+
+- A recovered clock that pauses for fewer than 32 core cycles without a lane
+  reset is caught only by the next marker group.
+- The SRAM views are typical only. Every figure of a path through an SRAM,
+  the timing models at SS and FF, the power and the IR drop are estimates.
+- The timing models give ``res_ready`` a setup up to 17.9 ps longer than flat
+  timing, on the safe side.
+- Read in OpenSTA as written, the shift SDC leaves the registers behind clock
+  gates untimed until ``scan_en`` is freed.
+- The equivalence checker gives no answer on the netlist after the clock
+  tree. Sign-off's own equivalence and RTL checks pass on the final netlist.
+- The block has 37,833 placed cells against the requirements' estimate of
+  about 51,000, because the buffer depth is at its largest allowed value and
+  no logic was added (Mannheim-RHA specification, Size).
