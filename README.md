@@ -44,7 +44,7 @@ the row names another run. The runs are in `runs/`.
 | routing layers | M1 to M7 | M2 to M7 used, 0 DRC and router violations | 009 |
 | static IR drop | at most 3% per rail | 0.74% (5.2 mV), fed at the chip's drop points | 009 |
 | size | about 51,000 placed cells (an estimate) | 37,833 placed, 33,691 synthesized at `EB_DEPTH` 48, the largest allowed; nothing added or cut (specification, Size) | 009 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC per mode | all built by `make signoff`; SDC read-back within 9.9 ps of sign-off, model arcs within 1 ps but one safe-side gap of 17.9 ps, LEF equal to the DEF | 009 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC per mode | all built by `make signoff`; SDC read-back within 9.9 ps of sign-off, model arcs within 1 ps except one safe-side gap of 17.9 ps, LEF matching the DEF | 009 |
 
 The per-lane Gray bus table, the clock insertion per clock and corner, the pin
 table and the feed points are in `doc/integration.rst`.
