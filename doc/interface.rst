@@ -86,12 +86,17 @@ Provisional and confirmed lock are lost, and the search restarts, when:
 - the block reads a word that follows a word lost to a full buffer,
 - a lane is in reset,
 - a lane's skid slice in the aligner is empty while another lane's slice
-  holds a word, at the end of the 32nd such core cycle.
+  holds a word, at the end of the 3rd such core cycle.
 
-The last rule catches a recovered clock that stops without a lane reset. A
-stop shorter than 32 core cycles, or a lane that loses words without an
-overflow, is found by the next marker group, and the records between may be
-misassembled. A loss of lock adds one to the lock-loss counter only when it
+The last rule catches a recovered clock that stops without a lane reset. On
+the lane that delivers last, a stop that costs two or more words always drops
+lock before a record is made from its later words, and a stop of one word is
+caught in most phases. A lane that runs s words ahead of the last one is
+caught this way only by a stop of s + 2 words or more. A shorter stop there, a
+one-word stop that the rule misses, or a lane that loses words without a stop
+or an overflow is found by the next idle or marker slot, and the records
+between may be misassembled. Release 1.0 counted to the end of the 32nd
+cycle. A loss of lock adds one to the lock-loss counter only when it
 ends provisional or confirmed lock, so a lane reset during the search adds
 nothing. Records that are in the pipeline when lock is lost are processed.
 
@@ -235,6 +240,10 @@ lane reset in the middle of traffic    lock is lost; no record made with words f
                                        before and after the reset passes; records pass
                                        again after a marker group gives provisional
                                        lock and the next one confirms it
+last lane's recovered clock stopped    lock is lost and counted once; no record made
+for two or more words, no lane reset   with words from before and after the stop passes;
+                                       records pass again after a marker group gives
+                                       provisional lock and the next one confirms it
 =====================================  ==================================================
 
 Throughput and latency

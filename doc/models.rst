@@ -34,16 +34,17 @@ bank_no_forwarding         (stops)      fails (stored counts differ from golden)
 bank_second_word_stale     (stops)      fails (fail capture count differs from golden)
 bank_refresh_retires       (stops)      fails (stored counts differ from golden)
 bank_threshold_at_issue    (stops)      fails (threshold used out of order)
-align                      2,473,264    passes
-align_spacing_8            (stops)      fails (marker group accepted from different slots)
-align_spacing_8_livelock   974,350      fails (lock is never regained)
+align                      1,473,168    passes
+align_spacing_8            1,290,368    passes
+align_spacing_7            (stops)      fails (marker group accepted from different slots)
+align_spacing_7_livelock   667,660      fails (lock is never regained)
 align_short_hold           (stops)      fails (marker group timed out without a fault)
 align_short_empty          (stops)      fails (empty timeout without a fault)
 align_mark_ignored         (stops)      fails (record passed with words of different slots)
 =========================  ===========  ====================================================
 
-The passing runs took 40 s to 165 s each on two threads of a loaded machine,
-and the whole script took about seven minutes.
+The passing runs took 38 s to 156 s each on two threads of a loaded machine,
+and the whole script took about six minutes.
 
 Bank pipeline model
 -------------------
@@ -159,7 +160,7 @@ Constant               Model        Design
 lanes                  3            4
 ``SKEW``               2 words      8 words
 ``HOLD_CYCLES``        6            24
-``EMPTY_CYCLES``       6            32
+``EMPTY_CYCLES``       3            3
 ``SPACING``            10 words     64 to 2,048 words
 ``DEPTH``              4 words      ``EB_DEPTH`` plus skid slice
 slots told apart       20           every slot
@@ -239,19 +240,19 @@ and the next group confirms it. Every record then pairs words of different
 slots. With the idle slots in the same places in every period, as in the
 model, nothing drops that lock.
 
-The trace of ``align_spacing_8`` (``SPACING`` 8, ``DEPTH`` 6) runs as
+The trace of ``align_spacing_7`` (``SPACING`` 7, ``DEPTH`` 6) runs as
 follows:
 
-#. All three lanes lag by 2 words, and the lock is provisional on marker 0.
-#. Lane 2's clock stops as marker 8 is sent. Lanes 0 and 1 take marker 8 and
-   three more words while lane 2 is empty.
-#. The empty-lane timer drops lock after 6 cycles. Lanes 0 and 1 hold
-   marker 8 at once with that backlog behind it.
-#. Lane 2 restarts two words earlier, so it is now ahead by the full skew.
-   Its first word is marker 16, which reaches its head 5 cycles after lanes
-   0 and 1 began to hold marker 8.
-#. Provisional lock forms from markers 8 and 16. The next group pairs
-   marker 24 on lane 2 with marker 16 on lanes 0 and 1, all three carry the
+#. Lanes 0 and 1 lag by 2 words and lane 2 has no skew, so lane 2 is ahead
+   by the full skew. The lock is provisional on marker 0.
+#. Lane 2's clock stops after slot 6. Lanes 0 and 1 take marker 7 while
+   lane 2 is empty.
+#. The empty-lane timer drops lock after 3 cycles. Lanes 0 and 1 hold
+   marker 7 at once, and their backlog grows behind it.
+#. Lane 2 restarts one marker period later. Its first word is marker 14,
+   which reaches its head while lanes 0 and 1 still hold marker 7.
+#. Provisional lock forms from markers 7 and 14. The next group pairs
+   marker 21 on lane 2 with marker 14 on lanes 0 and 1, all three carry the
    marker code, and the lock is confirmed one period off.
 
 The backlog behind a held marker is at most what a lane buffers while another
@@ -260,10 +261,12 @@ words), plus the skew. The spacing must therefore exceed, in words::
 
     SKEW + HOLD_CYCLES/2 + EMPTY_CYCLES/2 + SKEW
 
-The model gives 2 + 3 + 3 + 2 = 10. It fails at a spacing of 8 and passes at
-10, with ``DEPTH`` 4 and with ``DEPTH`` 6, so the sum is a safe bound. The
-design gives 8 + 12 + 16 + 8 = 44 words, and the 64-word minimum holds with
-20 words to spare. A backlog that is
+The model gives 2 + 3 + 1.5 + 2 = 8.5. It fails at a spacing of 7 and passes
+at 8, with ``DEPTH`` 4 and with ``DEPTH`` 6, so the sum is a safe bound. With
+the 6-cycle window that stood for release 1.0's 32 cycles, the sum was 10 and
+the model failed at 8. The design gives 8 + 12.5 + 1.5 + 8 = 30 words with its
+25-cycle hold and 3-cycle empty window, and the 64-word minimum holds with
+34 words to spare. A backlog that is
 already in the buffers when lock is lost adds to the sum. The dispatcher's
 same-bank backlog grows by less than one word per marker period, so it does
 not matter today. The specification should state this rule, so that a change
@@ -271,25 +274,28 @@ to the spacing, the hold window or the empty-lane timer keeps it. A design
 that empties the lane buffers when lock is lost would remove the backlog
 term, but the model does not include it.
 
-**The same spacing fault can also stop lock from returning.** The trace of
-``align_spacing_8_livelock`` has ``SPACING`` 8, ``DEPTH`` 4 and a fixed phase.
-Lanes 0 and 1 have no skew, and lane 2 lags by 2 words. After a stopped
-clock on lane 1, lane 2 enters every search with a full buffer, and the
-marker it holds is one period older than the one that lanes 0 and 1 reach
-inside the window. Provisional lock forms from markers one period apart.
-Lane 2 overflows while it holds, its marked word drops the lock, and the
-pattern repeats every period with no fault. When the phase may move, Rumur
-finds a way out and the run passes, because it checks reachability only. The
-rule above prevents both traces.
+**The same spacing fault can also stop lock from returning.** With
+``SPACING`` 8, ``DEPTH`` 4, a fixed phase and release 1.0's window, lane 2
+entered every search with a full buffer, and the marker it held was one
+period older than the one that lanes 0 and 1 reached inside the window.
+Provisional lock formed from markers one period apart, lane 2 overflowed
+while it held, its marked word dropped the lock, and the pattern repeated
+every period with no fault. With the 3-cycle window that trace needs
+``SPACING`` 7 (``align_spacing_7_livelock``). There lanes 0 and 1 lag by 2
+words and lane 2 by 1, lane 2's clock stops and comes back one word earlier,
+and Rumur reaches a state with lanes 0 and 1 full and holding marker 7 from
+which confirmed lock cannot be reached. When the phase may move, Rumur finds
+a way out and the run passes, because it checks reachability only. The rule
+above prevents both traces.
 
 **Scaled limits of the hold and empty windows.** The hold window must cover
 the largest spread of one marker group at the heads, which is 2 x ``SKEW``
 word periods plus one cycle of spread. The model fails at 4 cycles
 (``align_short_hold``) and passes at 5. The empty-lane timer must outlast the
 longest gap between two words on a running lane, which is 3 cycles in the
-model. It fails at 2 cycles (``align_short_empty``). In the design the
-24-cycle window covers 16 cycles of skew and leaves 8 for the synchronizer
-spread.
+model. The model now uses the design's count of 3 cycles and passes, and it
+fails at 2 cycles (``align_short_empty``). In the design the 24-cycle hold
+window covers 16 cycles of skew and leaves 8 for the synchronizer spread.
 
 **Short stops.** A stopped clock shorter than the empty window misassembles
 records, as the interface allows. In every such trace the model dropped lock
@@ -303,17 +309,19 @@ Bench tests from the counterexamples
 ==================================  ==========================================================================
 Counterexample                      Bench test
 ==================================  ==========================================================================
-``align_spacing_8``                 Markers at the 64-word minimum, lanes 1 to 3 lagging lane 0 by 8 words.
-                                    Stop rxclk0 in provisional and in confirmed lock until the 32-cycle timer
-                                    drops lock, and restart it at each offset in the marker period, also with
-                                    lane 0 coming back earlier. No record may pass until a marker group of one
-                                    slot confirms lock, and lock must return within three marker periods.
-``align_spacing_8_livelock``        The same stops with a fixed skew on every lane and the lane buffers
+``align_spacing_7``                 Markers at the 64-word minimum, lanes 1 to 3 lagging lane 0 by 8 words.
+                                    Stop rxclk0 in provisional and in confirmed lock until the empty-lane
+                                    count drops lock, and restart it at each offset in the marker period,
+                                    also with lane 0 coming back earlier. No record may pass until a marker
+                                    group of one slot confirms lock, and lock must return within three
+                                    marker periods.
+``align_spacing_7_livelock``        The same stops with a fixed skew on every lane and the lane buffers
                                     nearly full when lock drops. Lock must return.
 ``align_short_hold``                A lane lagging by the full 8 words with the largest synchronizer spread.
                                     The first marker group after reset must give provisional lock.
 ``align_short_empty``               A long run in confirmed lock at the full skew and the largest synchronizer
-                                    spread, with no fault. Lock is never lost.
+                                    spread, with no fault. Lock is never lost. A stop of rxclk0 that leaves
+                                    its slice empty for exactly 3 cycles must drop lock (test=pause).
 ``align_mark_ignored``              Run rxclk2 faster than the other lanes until its buffer drops a word in
                                     confirmed lock. The record containing the marked word must not pass, and
                                     lock drops in that slot.

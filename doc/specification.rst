@@ -228,12 +228,72 @@ two cycles, sampling in the pointer synchronizers one, and a wire stage on a
 far lane one more. That gives 20 cycles, and we hold for 25 (a counter from 0
 to 24). The window is 23.5 ns, or 12.5 words.
 
-Lock is lost at the end of the 32nd cycle in which a lane's skid slice is
-empty while another lane's slice holds a word. This catches a recovered clock
-that stops without a lane reset. A running lane delivers a word every two core
-cycles, so 32 cycles leave ample room for jitter and synchronizer sampling. A
-shorter pause is caught only by the next marker group, and the records in
-between can be misassembled. That weakness remains.
+Lock is lost at the end of the 3rd cycle in which a lane's skid slice is
+empty while another lane's slice holds a word (``EMPTY_LAST`` is 2, in the
+same 5-bit counter). This catches a recovered clock that stops without a lane
+reset. Release 1.0 counted to the end of the 32nd cycle, which let a stop of a
+few words pass until the next marker group and misassemble the records in
+between. The count is the smallest that no running lane can reach.
+
+A running lane's words reach its slice head at most 3 core cycles apart:
+
+=================================================  ===========  ======================================
+Term                                               Core cycles  Basis
+=================================================  ===========  ======================================
+one word at -300 ppm                               2.0006       1.8829 ns against 0.9412 ns
+rxclk cycle jitter                                 0.05         the 50 ps setup uncertainty of rxclk
+spread of the Gray pointer bits across the         0.53         the 0.5 ns bound on the crossing
+crossing                                                        (run 009: 69 ps)
+synchronizer sampling                              1            a bit that changes at an edge can be
+                                                                taken one edge later
+longest gap between two words                      3.58         at most 3 whole cycles
+=================================================  ===========  ======================================
+
+The lockstep read takes a slot in the cycle after the last of its four words
+reaches its head, so every lane is empty after that read. A lane then waits
+for its own next word, which comes at most 3 cycles after its last one, and
+the slice is empty for at most 2 cycles. Lock is lost in the 3rd, so the
+margin is one cycle, and the time terms above may grow by 0.42 cycles
+(0.39 ns) before a running lane could reach it. The other terms add nothing
+to one lane's wait:
+
+- Skew of up to 8 words and the fractional phase between the recovered
+  clocks decide which lane delivers last, not how long that lane waits. A lane
+  that delivers earlier is read later, so its wait is shorter.
+- A wire stage on a far lane delays every word of that lane by one cycle and
+  leaves the spacing of its words as it was.
+- After a stall (``res_ready`` low or a full bank) the read drains the slices
+  at one slot per cycle. The credit loop takes 4 cycles, and 8 with the two
+  spare wire stages each way, so the 8 credits keep a slice from running dry
+  while its lane buffer still holds words.
+- Loss marks, marker disagreement and lane resets drop lock by the other
+  rules, before the empty rule matters.
+
+A stop that costs the last lane two words makes a gap of at least 6 cycles
+less the 0.58 cycles of jitter and spread and one of sampling, 4.4 cycles. The
+slice is then empty for at least 4 cycles and lock is lost before the lane's
+next word is read, so every stop of two words or more on the last lane is
+caught. A stop that costs it exactly one word makes a gap of 3 to 5 cycles. It
+is caught when the gap is 4 or 5 cycles, and at 3 only the next marker group
+catches it, with the records in between misassembled.
+
+A lane that runs s words ahead of the last one holds those s words in its
+buffers, and a stop first uses them up. The empty rule catches the stop only
+when it costs s + 2 words or more. A shorter stop shifts that lane's words
+against the others, and lock is lost at the next slot whose control flags or
+markers disagree, which is the next idle or marker slot. The records in
+between are misassembled. At the 8 words of skew that the interface allows, a
+stop of up to 9 words on the leading lane can pass in this way. A lane that
+slips words without a stop (a fault of the deserializer) is also left to the
+next idle or marker slot.
+
+The test=pause run
+stops the last lane's recovered clock for 4 core cycles (two words) in the
+middle of traffic, and later for one word at a phase that leaves its slice
+empty for exactly 3 cycles. It checks that lock is lost and counted once for
+each stop, that it returns at the next marker groups and that every record is
+as the reference model predicts. The same run fails on release 1.0, which lets
+both stops pass.
 
 - A slot that causes a loss of lock is not consumed. The search rules then
   handle it, so its markers can be held for the next group, and loss marks
@@ -262,8 +322,9 @@ lock. A lane that stops while the others run leaves them with words already
 buffered when the empty rule drops lock, and they hold their next marker at
 once, while the stopped lane may restart up to a skew earlier. The spacing
 must then exceed the skew twice over plus half the hold window and half the
-empty window: 8 + 12.5 + 16 + 8 = 44.5 words. We require 64 words, which
-leaves 19 words over that bound. A backlog already buffered when lock drops
+empty window: 8 + 12.5 + 1.5 + 8 = 30 words with the 3-cycle empty window
+(44.5 words with release 1.0's 32 cycles). We require 64 words, which leaves
+34 words over that bound. A backlog already buffered when lock drops
 adds to the sum, so a later change that deepens the skid slices or lengthens
 either window must repeat this sum.
 
@@ -1069,8 +1130,11 @@ runs also pass on the synthesized and on the final netlist, each from three
 random start states and from all ones. In run 005 test=lanes had failed on the
 final netlist in its ``scan_clk`` part, where a fail capture reached the port
 20 ``scan_clk`` cycles after its lane words against the 14 that the bench
-allowed then. The bench now allows 14 to 22, for the words that each buffer
-brings over from the functional clocks.
+allowed then. The bench of release 1.0 allows 14 to 22, for the words that
+each buffer brings over from the functional clocks. At 8 words of skew the
+fractional phase between two recovered clocks can bring one more, and
+test=lanes at -300 ppm then measured 23 on both releases' RTL, so the bench of
+release 1.1 allows 14 to 23.
 
 Project checks
 ~~~~~~~~~~~~~~

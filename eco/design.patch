@@ -37,12 +37,25 @@
    ],
    "inc": [],
    "clocks": [
-@@ -35,7 +35,7 @@
+@@ -35,9 +35,9 @@
    ],
    "bench": {
      "top": "rha_tb",
 -    "files": ["tb/rha_tb.sv"],
 +    "files": ["build/eco/src/tb/rha_tb.sv"],
      "inc": [],
-     "data": ["tests/cases"],
+-    "data": ["tests/cases"],
++    "data": ["tests/cases_1v1"],
      "timescale": "1ns/1ps",
+     "plusargs": [
+       "+test=workload",
+@@ -50,7 +50,8 @@
+       "+test=ordering",
+       "+test=reset_core",
+       "+test=reset_lane",
+-      "+test=align"
++      "+test=align",
++      "+test=pause"
+     ]
+   },
+   "spec": "doc/specification.rst",

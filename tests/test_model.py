@@ -220,3 +220,58 @@ def test_scan_phase_closes_the_lanes_run():
     assert sum(1 for slot in scan_slots if slot[2] & gc.ATTR_PROBE) == 1
     kinds = [entry.status for entry in case.expect[case.scan_expect:]]
     assert kinds == [False, True]
+
+
+# LOSS-OF-LOCK COUNT
+
+def generated(folder, name):
+    return {path.name: path.read_bytes() for path in (folder / name).iterdir()}
+
+
+def test_release_count_regenerates_the_released_cases(tmp_path, monkeypatch):
+    monkeypatch.setattr(gc, "LOSS_CYCLES", gc.RELEASE_LOSS_CYCLES)
+    released = Path(__file__).resolve().parent / "cases"
+    for name in ("skew_slow", "align", "bad_count"):
+        gc.RUNS[name]().write(tmp_path)
+        assert generated(tmp_path, name) == generated(released, name)
+
+
+def test_pause_loses_lock_once_per_stop(monkeypatch):
+    monkeypatch.setattr(gc, "LOSS_CYCLES", 3)
+    case = gc.run_pause()
+    stops = [event for event in case.events if event[0] == gc.EVENT_CLOCK_STOP]
+    assert [(target, align) for _, target, align, *_ in stops] == [(1, gc.ALIGN_LANE)] * 2
+    assert [round(param / gc.word_ps(case.ppm[0])) for *_, param in stops] == [2, 1]
+    assert case.model.lock_losses == 2
+    assert all(entry.category == gc.EXACT for entry in case.expect)
+    added = [rm.field(entry.data, 71, 64) for entry in case.expect if entry.status]
+    assert sum(added) == 2 and max(added) == 1
+
+
+def test_pause_needs_a_count_that_catches_it(monkeypatch):
+    monkeypatch.setattr(gc, "LOSS_CYCLES", gc.RELEASE_LOSS_CYCLES)
+    try:
+        gc.run_pause()
+    except AssertionError as error:
+        assert "does not catch" in str(error)
+    else:
+        raise AssertionError("pause was generated for the released count")
+
+
+def test_short_count_holds_a_marker_behind_the_stall(monkeypatch):
+    monkeypatch.setattr(gc, "LOSS_CYCLES", 3)
+    case = gc.Case("single", 5, ppm=-300, skew=(2, 5, 0, 3), marker_period=256)
+    case.start()
+    case.traffic(100)
+    before = len(case.events)
+    start = case.words
+    case.single_overflow(1)
+    stall = next(index for kind, _, _, index, _, _ in case.events[before:] if kind == gc.EVENT_CLOCK_STOP)
+    markers = []
+    position = 0
+    for words, repeat, _ in case.slots:
+        if words == rm.marker_words() and start <= position < stall + 60:
+            markers.append(position)
+        position += repeat
+    assert len(markers) == 1 and stall - 50 < markers[0] <= stall + 2
+    assert case.model.overflow == [0, 1, 0, 0]

@@ -8,7 +8,7 @@ const
   IDLE_SLOT: 5;                 -- one idle slot in each marker period
   DEPTH: 4;                     -- lane buffer and skid together
   HOLD_CYCLES: 6;
-  EMPTY_CYCLES: 6;
+  EMPTY_CYCLES: 3;
   FAULTS: 1;
   PHASE_JITTER: true;
 

@@ -112,10 +112,13 @@ copy align rha_align.m
 verify align
 
 copy align_spacing_8 rha_align.m SPACING=8 TAGS=16 IDLE_SLOT=4 DEPTH=6
-verify align_spacing_8 "marker group accepted from different slots"
+verify align_spacing_8
 
-copy align_spacing_8_livelock rha_align.m SPACING=8 TAGS=16 IDLE_SLOT=4 PHASE_JITTER=false
-verify align_spacing_8_livelock 'liveness property "lock regained" violated'
+copy align_spacing_7 rha_align.m SPACING=7 TAGS=14 IDLE_SLOT=3 DEPTH=6
+verify align_spacing_7 "marker group accepted from different slots"
+
+copy align_spacing_7_livelock rha_align.m SPACING=7 TAGS=14 IDLE_SLOT=3 PHASE_JITTER=false
+verify align_spacing_7_livelock 'liveness property "lock regained" violated'
 
 copy align_short_hold rha_align.m HOLD_CYCLES=4
 verify align_short_hold "marker group timed out without a fault"
