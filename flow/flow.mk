@@ -159,7 +159,10 @@ $(FLOW_BUILD)/routed_timing.rpt: $(RESULTS)/5_1_grt.odb $(FLOW_DIR)/report_route
 # its own, with one corner's libraries and a copy of its mode's SDC without
 # set_driving_cell. The shift models are there because the chip times scan
 # through the block. The abstract comes with the first model.
+# Another layout's views are written from the folder of its 6_final files
+# (HANDOFF_RESULTS) into a hand-off folder of its own (HANDOFF).
 HANDOFF ?= $(PROJECT_DIR)/build/handoff
+HANDOFF_RESULTS ?= $(RESULTS)
 VIEW_LOGS ?= $(LOGS)
 VIEW_SDC_DIR ?= $(FLOW_BUILD)/views
 VIEW_MODELS := func_slow func_typical func_fast shift_slow shift_fast
@@ -174,21 +177,21 @@ $(VIEW_SDC_DIR)/rha_func_views.sdc $(VIEW_SDC_DIR)/rha_shift_views.sdc:
 # $(call write_view,MODE,CORNER)
 write_view = mkdir -p $(HANDOFF) && VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(abspath $(VIEW_SDC_DIR)/rha_$(1)_views.sdc) \
 	VIEW_DIR=$(abspath $(HANDOFF)) $(RUN_SCRIPT)$(FLOW_DIR)/write_views.tcl RUN_LOG_NAME_STEM=7_views_$(1)_$(2) \
-	LOG_DIR=$(abspath $(VIEW_LOGS))
+	LOG_DIR=$(abspath $(VIEW_LOGS)) RESULTS_DIR=$(abspath $(HANDOFF_RESULTS))
 
-$(HANDOFF)/rha_func_slow.lib $(HANDOFF)/rha.lef &: $(RESULTS)/6_final.def $(VIEW_SDC_DIR)/rha_func_views.sdc $(FLOW_DIR)/write_views.tcl
+$(HANDOFF)/rha_func_slow.lib $(HANDOFF)/rha.lef &: $(HANDOFF_RESULTS)/6_final.def $(VIEW_SDC_DIR)/rha_func_views.sdc $(FLOW_DIR)/write_views.tcl
 	$(call write_view,func,slow)
 
-$(HANDOFF)/rha_func_%.lib: $(RESULTS)/6_final.def $(VIEW_SDC_DIR)/rha_func_views.sdc $(FLOW_DIR)/write_views.tcl
+$(HANDOFF)/rha_func_%.lib: $(HANDOFF_RESULTS)/6_final.def $(VIEW_SDC_DIR)/rha_func_views.sdc $(FLOW_DIR)/write_views.tcl
 	$(call write_view,func,$*)
 
-$(HANDOFF)/rha_shift_%.lib: $(RESULTS)/6_final.def $(VIEW_SDC_DIR)/rha_shift_views.sdc $(FLOW_DIR)/write_views.tcl
+$(HANDOFF)/rha_shift_%.lib: $(HANDOFF_RESULTS)/6_final.def $(VIEW_SDC_DIR)/rha_shift_views.sdc $(FLOW_DIR)/write_views.tcl
 	$(call write_view,shift,$*)
 
-$(HANDOFF)/rha.gds: $(RESULTS)/6_final.gds $(HANDOFF)/rha.lef $(VIEW_LIBS) $(HANDOFF)/rha_func.sdc $(HANDOFF)/rha_shift.sdc
-	cp $(RESULTS)/6_final.gds $@
-	cp $(RESULTS)/6_final.v $(HANDOFF)/rha.v
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/rha.spef
+$(HANDOFF)/rha.gds: $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF)/rha.lef $(VIEW_LIBS) $(HANDOFF)/rha_func.sdc $(HANDOFF)/rha_shift.sdc
+	cp $(HANDOFF_RESULTS)/6_final.gds $@
+	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF)/rha.v
+	cp $(HANDOFF_RESULTS)/6_final.spef $(HANDOFF)/rha.spef
 
 # TARGETS
 flow-floorplan: $(RESULTS)/2_floorplan.odb

@@ -16,16 +16,16 @@ handoff_libs = $(foreach vt,$(HANDOFF_VT),$(LIBRARY_DIR)/asap7sc7p5t_AO_$(vt)_$(
 
 HANDOFF_SDC_FILES := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_DIR)/rha_$(mode).sdc)
 HANDOFF_THREADS   ?= 4
-HANDOFF_CHECK_DIR  = $(CHECKS_DIR)/handoff_sdc
+HANDOFF_CHECK_DIR ?= $(CHECKS_DIR)/handoff_sdc
 
 .PHONY: handoff-sdc check-handoff-sdc check-handoff-sdc-bad
 
 handoff-sdc: $(HANDOFF_SDC_FILES)
 
 # The session reads the DEF that the final stage writes with its database.
-$(HANDOFF_SDC_DIR)/rha_%.sdc: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef constraints/rha_%.sdc scripts/handoff_sdc.tcl
+$(HANDOFF_SDC_DIR)/rha_%.sdc: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_RESULTS)/6_final.spef constraints/rha_%.sdc scripts/handoff_sdc.tcl
 	@mkdir -p $(HANDOFF_CHECK_DIR)
-	LAYOUT=$(RESULTS)/6_final.def SPEF=$(RESULTS)/6_final.spef SDC=constraints/rha_$*.sdc HANDOFF_SDC=$(abspath $@) \
+	LAYOUT=$(HANDOFF_RESULTS)/6_final.def SPEF=$(HANDOFF_RESULTS)/6_final.spef SDC=constraints/rha_$*.sdc HANDOFF_SDC=$(abspath $@) \
 	    SLOW_LIBS="$(call handoff_libs,SS)" FAST_LIBS="$(call handoff_libs,FF)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	    timeout 1800 $(OPENROAD_EXE) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_sdc.tcl \
 	    > $(HANDOFF_CHECK_DIR)/write_$*.log 2>&1 || { tail -n 20 $(HANDOFF_CHECK_DIR)/write_$*.log; rm -f $@; exit 1; }
@@ -34,8 +34,8 @@ $(HANDOFF_SDC_DIR)/rha_%.sdc: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef con
 # READ-BACK
 # Each session loads one corner's Liberty, the routed netlist, its SPEF and one
 # stand-alone SDC, and nothing of the project.
-HANDOFF_NETLIST  ?= $(RESULTS)/6_final.v
-HANDOFF_SPEF     ?= $(RESULTS)/6_final.spef
+HANDOFF_NETLIST  ?= $(HANDOFF_RESULTS)/6_final.v
+HANDOFF_SPEF     ?= $(HANDOFF_RESULTS)/6_final.spef
 HANDOFF_REPORT   ?= $(SO_BUILD)/rha/report.json
 HANDOFF_STA       = timeout 1800 sta -no_init -no_splash -threads $(CHECK_THREADS) -exit
 # $(call handoff_read_back,SDC_DIR,MODE,CORNER,LOG)
@@ -53,12 +53,16 @@ check-handoff-sdc: $(HANDOFF_SDC_FILES)
 	@$(call handoff_compare,$(HANDOFF_SDC_DIR),$(HANDOFF_CHECK_DIR),$(HANDOFF_MODES))
 	@cat $(HANDOFF_CHECK_DIR)/worst_paths.txt
 
-# The planted case is a copy of the functional SDC in which clk_core's port
-# delays count from the core clock mux output, at the root of its tree, in
+# The first planted case is a copy of the functional SDC in which clk_core's
+# port delays count from the core clock mux output, at the root of its tree, in
 # place of the register nearest the mean arrival. It must fail the comparison.
-HANDOFF_BAD_DIR = $(CHECKS_DIR)/bad/handoff_sdc_case
+# The second is the shift SDC as release 1.0 wrote it, with scan_en held at 1,
+# which leaves the registers behind the clock gates untimed. It must fail the
+# count of unconstrained endpoints.
+HANDOFF_BAD_DIR  = $(CHECKS_DIR)/bad/handoff_sdc_case
+HANDOFF_HELD_DIR = $(CHECKS_DIR)/bad/handoff_sdc_held
 
-check-handoff-sdc-bad: $(HANDOFF_SDC_DIR)/rha_func.sdc
+check-handoff-sdc-bad: $(HANDOFF_SDC_DIR)/rha_func.sdc $(HANDOFF_SDC_DIR)/rha_shift.sdc
 	@mkdir -p $(HANDOFF_BAD_DIR)
 	@reference=$$(awk '$$2 == "clk_core" && $$1 == "#" {print $$3}' $<); \
 	    [ -n "$$reference" ] || { echo "check-handoff-sdc-bad: no clk_core reference pin in $<"; exit 1; }; \
@@ -68,3 +72,6 @@ check-handoff-sdc-bad: $(HANDOFF_SDC_DIR)/rha_func.sdc
 	        sys.stdout.write(text.replace(old, "-reference_pin [get_pins {u_clock_mux_core.u_mux/Y}]"))' \
 	    $< > $(HANDOFF_BAD_DIR)/rha_func.sdc
 	$(call expect_failure,handoff_sdc,$(call handoff_compare,$(HANDOFF_BAD_DIR),$(CHECKS_DIR)/bad/handoff_sdc,func),tests/cases/handoff_sdc/expected)
+	@mkdir -p $(HANDOFF_HELD_DIR)
+	@$(PYTHON) tests/cases/handoff_sdc/hold_scan_en.py $(HANDOFF_SDC_DIR)/rha_shift.sdc $(HANDOFF_HELD_DIR)/rha_shift.sdc
+	$(call expect_failure,handoff_sdc_held,$(call handoff_compare,$(HANDOFF_HELD_DIR),$(CHECKS_DIR)/bad/handoff_sdc_held,shift),tests/cases/handoff_sdc/expected_held)

@@ -1,16 +1,19 @@
 # HAND-OFF VIEW CHECKS
 # The timing models are set against flat timing of the final layout at their
-# own corner and mode, and the abstract against the final DEF.
+# own corner and mode, and the abstract against the final DEF. With LEF_REFERENCE
+# set, the abstract must also equal that of an earlier release.
 VIEWS_DIR      ?= $(HANDOFF)
-VIEW_CHECKS     = $(CHECKS_DIR)/views
+VIEW_CHECKS    ?= $(CHECKS_DIR)/views
 MODEL_VIEWS    ?= func_slow func_typical func_fast shift_slow shift_fast
-MODEL_NETLIST  ?= $(RESULTS)/6_final.v
-MODEL_SPEF     ?= $(RESULTS)/6_final.spef
+MODEL_NETLIST  ?= $(HANDOFF_RESULTS)/6_final.v
+MODEL_SPEF     ?= $(HANDOFF_RESULTS)/6_final.spef
+VIEW_DEF       ?= $(HANDOFF_RESULTS)/6_final.def
+LEF_REFERENCE  ?=
 STA            ?= sta
 MODEL_ALLOW    ?= signoff/model_arcs.allow
 VIEW_TECH_LEF  ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
-.PHONY: check-model-arcs check-model-arcs-bad check-lef check-lef-bad
+.PHONY: check-model-arcs check-model-arcs-bad check-lef check-lef-bad check-lef-same
 
 # $(call flat_figures,VIEW,FOLDER) times the flat layout for VIEW (MODE_CORNER)
 # and writes FOLDER/flat_VIEW.txt.
@@ -37,15 +40,22 @@ check-model-arcs-bad:
 	$(call expect_failure,model_arcs,$(call flat_figures,func_slow,$(VIEW_CHECKS)/bad) && \
 	    $(PYTHON) scripts/model_arcs.py --allow $(MODEL_ALLOW) $(VIEW_CHECKS)/bad/flat_func_slow.txt $(BAD_MODEL),tests/cases/model_arcs/expected)
 
-check-lef:
+check-lef: $(if $(LEF_REFERENCE),check-lef-same)
 	@mkdir -p $(VIEW_CHECKS)
-	@$(PYTHON) scripts/lef_check.py $(VIEWS_DIR)/rha.lef $(CHECK_DEF) --tech-lef $(VIEW_TECH_LEF) \
+	@$(PYTHON) scripts/lef_check.py $(VIEWS_DIR)/rha.lef $(VIEW_DEF) --tech-lef $(VIEW_TECH_LEF) \
 	    > $(VIEW_CHECKS)/lef_check.log 2>&1; status=$$?; cat $(VIEW_CHECKS)/lef_check.log; exit $$status
 
+check-lef-same:
+	@mkdir -p $(VIEW_CHECKS)
+	@test -n "$(LEF_REFERENCE)" || { echo "check-lef-same: LEF_REFERENCE names no abstract to compare with"; exit 1; }
+	@$(PYTHON) scripts/lef_check.py $(VIEWS_DIR)/rha.lef --same-as $(LEF_REFERENCE) \
+	    > $(VIEW_CHECKS)/lef_same.log 2>&1; status=$$?; cat $(VIEW_CHECKS)/lef_same.log; exit $$status
+
 # A copy of the abstract with one lane pin moved half a pin pitch along the
-# edge must fail.
+# edge must fail against the DEF and against the abstract it was copied from.
 BAD_LEF = $(VIEW_CHECKS)/bad/moved_pin.lef
 check-lef-bad:
 	@mkdir -p $(VIEW_CHECKS)/bad
 	$(PYTHON) tests/cases/lef_check/move_pin.py $(VIEWS_DIR)/rha.lef $(BAD_LEF) 'lane2_data[7]' 0.216 0
-	$(call expect_failure,lef_check,$(PYTHON) scripts/lef_check.py $(BAD_LEF) $(CHECK_DEF) --tech-lef $(VIEW_TECH_LEF),tests/cases/lef_check/expected)
+	$(call expect_failure,lef_check,$(PYTHON) scripts/lef_check.py $(BAD_LEF) $(VIEW_DEF) --tech-lef $(VIEW_TECH_LEF),tests/cases/lef_check/expected)
+	$(call expect_failure,lef_same,$(PYTHON) scripts/lef_check.py $(BAD_LEF) --same-as $(VIEWS_DIR)/rha.lef,tests/cases/lef_check/expected_same)

@@ -76,10 +76,19 @@ file delete $body
 # Both corners hold a fakeram library of the same name, so each macro derate is
 # written twice. The second copy is dropped. The writer's own comments go, and a
 # driving cell loses its library name, which would tie the file to one corner.
+# OpenSTA lets a clock gate whose SE is held at 1 pass only falling edges, which
+# leaves the registers behind it untimed, so scan_en is written without its case
+# analysis.
+set free_scan_en "set_case_analysis 1 \[get_ports {scan_en}\]"
+set scan_en_freed 0
 set seen [dict create]
 set kept {}
 foreach line [split $written \n] {
   if {[string match "#*" $line]} {
+    continue
+  }
+  if {$line eq $free_scan_en} {
+    set scan_en_freed 1
     continue
   }
   if {[string match "set_driving_cell *" $line]} {
@@ -163,9 +172,8 @@ if {[llength $comments]} {
   puts $stream [format "# %-9s %-50s %s" clock "reference pin" "mean clock arrival"]
   puts $stream [join $comments \n]
 }
-if {[string first "set_case_analysis 1 \[get_ports {scan_en}\]" $text] >= 0} {
-  puts $stream "# OpenSTA passes no clock edge through an ICG whose SE is held at 1. Unset the case analysis on"
-  puts $stream "# scan_en there, or the gated registers go untimed. scan_en reaches no clock mux select."
+if {$scan_en_freed} {
+  puts $stream "# scan_en is left free because OpenSTA passes no rising edge through a clock gate whose SE is held at 1, and it reaches only SE pins, so only its own paths to them are added."
 }
 puts $stream "set_units -time ps -capacitance fF"
 puts -nonewline $stream $text

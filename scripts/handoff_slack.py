@@ -13,10 +13,12 @@ SHARE = 0.02
 SLACK_LINE = re.compile(r"^SLACK (setup|hold) (\S+) (SS|FF) slack_ps=(-?[0-9.]+) start=(\S+) end=(\S+)$")
 PATH_LINE = re.compile(r"^PATH (setup|hold) (\S+) (SS|FF) [1-9][0-9]* start=\S+ end=\S+ slack_ps=-?[0-9.]+ "
                        r"cell_ps=-?[0-9.]+ wire_ps=-?[0-9.]+ group=\S+$")
+UNCONSTRAINED_LINE = re.compile(r"^UNCONSTRAINED (\S+) (SS|FF) endpoints=([0-9]+)$")
 ARRIVAL_LINE = re.compile(r"^# (\S+)\s+(\S+)\s+(-?[0-9.]+) ps at slow,\s+(-?[0-9.]+) ps at fast$")
 
 
 def read_session(log, mode, corner, failures):
+    """Slacks by check, and the count of unconstrained endpoints under the key 'unconstrained'."""
     if not log.is_file():
         failures.append(f"{mode} {corner}: no log {log}")
         return {}
@@ -25,6 +27,12 @@ def read_session(log, mode, corner, failures):
     for line in log.read_text(errors="replace").splitlines():
         if line.startswith("FAIL "):
             failures.append(f"{mode} {corner}: {line[5:]}")
+        elif line.startswith("UNCONSTRAINED "):
+            match = UNCONSTRAINED_LINE.match(line)
+            if not match or match.group(1) != mode or match.group(2) != corner or "unconstrained" in slacks:
+                failures.append(f"{mode} {corner}: unparsed line '{line}'")
+                continue
+            slacks["unconstrained"] = int(match.group(3))
         elif line.startswith("SLACK "):
             match = SLACK_LINE.match(line)
             if not match or match.group(2) != mode or match.group(3) != corner:
@@ -42,6 +50,8 @@ def read_session(log, mode, corner, failures):
     for check in CHECKS:
         if check not in slacks:
             failures.append(f"{mode} {corner}: no {check} slack in {log}")
+    if "unconstrained" not in slacks:
+        failures.append(f"{mode} {corner}: no count of unconstrained endpoints in {log}")
     return slacks
 
 
@@ -84,9 +94,11 @@ def main():
         return 1
 
     rows = []
+    counts = []
     for mode in modes:
         for corner in CORNERS:
             slacks = read_session(Path(args.log_dir) / f"{mode}_{corner}.log", mode, corner, failures)
+            counts.append((mode, corner, slacks.get("unconstrained")))
             for check in CHECKS:
                 key = f"{check}_slack_{mode}_{corner}_ns"
                 signoff = figures.get(key)
@@ -106,6 +118,14 @@ def main():
                     continue
                 rows.append((f"{clock} arrival", mode, corner, value, signoff * 1000.0))
 
+    print(f"{'mode':<6} {'corner':<6} {'unconstrained endpoints':>23}  result")
+    for mode, corner, count in counts:
+        shown = "-" if count is None else str(count)
+        result = "pass" if count == 0 else "FAIL"
+        print(f"{mode:<6} {corner:<6} {shown:>23}  {result}")
+        if count:
+            failures.append(f"{mode} {corner}: {count} unconstrained endpoints")
+    print()
     print(f"{'figure':<18} {'mode':<6} {'corner':<6} {'hand-off ps':>11} {'sign-off ps':>11} "
           f"{'apart ps':>9}  result (limit {limit:.1f} ps)")
     for name, mode, corner, handoff, signoff in rows:

@@ -54,6 +54,10 @@ if {[catch {read_verilog $netlist} message] || [catch {link_design rha} message]
   fail_to_run "netlist $netlist: $message"
 }
 
+set stream [open $sdc]
+set sdc_text [read $stream]
+close $stream
+
 # The SDC must read without a single warning, because a name that matches
 # nothing or a unit that differs from the Liberty's only warns.
 if {[catch {captured {read_sdc $sdc}} sdc_messages]} {
@@ -65,17 +69,6 @@ if {[llength $sdc_warnings]} {
     puts $warning
   }
   fail_to_run "SDC $sdc: [llength $sdc_warnings] warnings"
-}
-
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which
-# leaves the gated registers untimed in shift mode. There scan_en is left free,
-# which times both scan flop inputs and reaches no clock mux select.
-set stream [open $sdc]
-set sdc_text [read $stream]
-close $stream
-if {[string first "set_case_analysis 1 \[get_ports {scan_en}\]" $sdc_text] >= 0} {
-  unset_case_analysis [get_ports scan_en]
-  puts "read-back $mode $corner: scan_en left free, for the clock gates"
 }
 
 # The SPEF follows the SDC, because an output load set after the parasitics
@@ -145,16 +138,48 @@ proc worst_paths {check count} {
 }
 
 # UNCONSTRAINED ENDPOINTS
-if {[catch {captured {check_setup -unconstrained_endpoints}} text]} {
+# The SDC is timed as written. Every endpoint that the report names is counted,
+# and the count must equal the report's own total.
+if {[catch {captured {check_setup -verbose -unconstrained_endpoints}} text]} {
   fail_to_run "check_setup: $text"
 }
-set unconstrained 0
-if {[string trim $text] ne "" && ![regexp {There (?:are|is) ([0-9]+) unconstrained endpoints?} $text -> unconstrained]} {
-  fail_to_run "check_setup: unparsed report [string range $text 0 200]"
+set stated 0
+set unconstrained {}
+foreach line [split [string trimright $text] \n] {
+  if {[regexp {^Warning: There (?:are|is) ([0-9]+) unconstrained endpoints?\.$} $line -> stated]} {
+    continue
+  }
+  if {[regexp {^  (\S+)$} $line -> pin]} {
+    lappend unconstrained $pin
+  } elseif {[string trim $line] ne ""} {
+    fail_to_run "check_setup: unparsed line '$line'"
+  }
 }
-puts "read-back $mode $corner: $unconstrained unconstrained endpoints"
-if {$unconstrained > 0} {
-  fail_to_run "$unconstrained endpoints are unconstrained in $mode at $corner"
+if {$stated != [llength $unconstrained]} {
+  fail_to_run "check_setup states $stated unconstrained endpoints and names [llength $unconstrained]"
+}
+puts [format "UNCONSTRAINED %s %s endpoints=%d" $mode $corner [llength $unconstrained]]
+foreach pin [lrange $unconstrained 0 4] {
+  puts "unconstrained: $pin"
+}
+
+# A scan_en without case analysis must reach only SE pins, as the hand-off SDC
+# states when it leaves scan_en free.
+set scan_en_held [regexp {set_case_analysis [01] \[get_ports \{?scan_en\}?\]} $sdc_text]
+if {!$scan_en_held} {
+  set others {}
+  set se_pins 0
+  foreach pin [get_fanout -from [get_ports scan_en] -endpoints_only -flat -trace_arcs all] {
+    if {[get_property $pin lib_pin_name] eq "SE"} {
+      incr se_pins
+    } else {
+      lappend others [get_full_name $pin]
+    }
+  }
+  puts "read-back $mode $corner: scan_en is free and reaches $se_pins SE pins and [llength $others] other endpoints"
+  if {$se_pins == 0 || [llength $others]} {
+    fail_to_run "scan_en reaches [llength $others] endpoints other than SE pins: [lrange $others 0 4]"
+  }
 }
 
 # WORST SLACK
@@ -181,4 +206,8 @@ foreach check {setup hold} {
     }
   }
 }
+if {[llength $unconstrained]} {
+  puts "FAIL [llength $unconstrained] endpoints are unconstrained in $mode at $corner"
+}
 puts "DONE read-back $mode $corner"
+exit [expr {[llength $unconstrained] > 0}]

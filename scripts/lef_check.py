@@ -387,18 +387,81 @@ def uncovered(box, rects):
     return left
 
 
+def unmatched_shapes(first, second):
+    """Shapes of first with no partner in second within 1 nm, each partner used once."""
+    left = list(second)
+    missing = []
+    for layer, rect in first:
+        partner = next((shape for shape in left if shape[0] == layer and close(shape[1], rect)), None)
+        if partner is None:
+            missing.append((layer, rect))
+        else:
+            left.remove(partner)
+    return missing
+
+
+def compare_abstracts(path, reference, macro):
+    """Failures where the abstract differs from the reference abstract."""
+    size, origin, pins, obstructions = read_lef(path, macro)
+    old_size, old_origin, old_pins, old_obstructions = read_lef(reference, macro)
+    failures = []
+    if not close(size, old_size):
+        failures.append(f'same: SIZE {size[0]:g} BY {size[1]:g}, reference {old_size[0]:g} BY {old_size[1]:g}')
+    if not close(origin, old_origin):
+        failures.append(f'same: ORIGIN {origin[0]:g} {origin[1]:g}, reference {old_origin[0]:g} {old_origin[1]:g}')
+    for name in sorted(set(old_pins) - set(pins)):
+        failures.append(f'same: pin {name} is in the reference only')
+    for name in sorted(set(pins) - set(old_pins)):
+        failures.append(f'same: pin {name} is new')
+    for name in sorted(set(pins) & set(old_pins)):
+        pin, old_pin = pins[name], old_pins[name]
+        for key in ('direction', 'use'):
+            if pin[key] != old_pin[key]:
+                failures.append(f'same: pin {name} {key} {pin[key]}, reference {old_pin[key]}')
+        for layer, rect in unmatched_shapes(pin['shapes'], old_pin['shapes']):
+            failures.append(f'same: pin {name} {layer} {shown(rect)} is not in the reference')
+        for layer, rect in unmatched_shapes(old_pin['shapes'], pin['shapes']):
+            failures.append(f'same: pin {name} {layer} {shown(rect)} of the reference is gone')
+    for layer, rect in unmatched_shapes(obstructions, old_obstructions):
+        failures.append(f'same: OBS {layer} {shown(rect)} is not in the reference')
+    for layer, rect in unmatched_shapes(old_obstructions, obstructions):
+        failures.append(f'same: OBS {layer} {shown(rect)} of the reference is gone')
+    shapes = sum(len(pin['shapes']) for pin in pins.values())
+    verdict = 'FAIL' if failures else 'pass'
+    print(f'{verdict} same: {len(pins)} pins ({shapes} rectangles) and {len(obstructions)} obstructions '
+          f'set against {reference}')
+    return failures
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Compare the block's abstract LEF with its final DEF.")
+    parser = argparse.ArgumentParser(description="Compare the block's abstract LEF with its final DEF, "
+                                                 "or with the abstract of an earlier release.")
     parser.add_argument('lef', help='abstract of the block')
-    parser.add_argument('def_file', metavar='def', help='final DEF of the block')
-    parser.add_argument('--tech-lef', required=True, help='technology LEF for layers, widths and vias')
+    parser.add_argument('def_file', metavar='def', nargs='?', help='final DEF of the block')
+    parser.add_argument('--tech-lef', help='technology LEF for layers, widths and vias')
+    parser.add_argument('--same-as', metavar='LEF', help='abstract that this one must equal, within 1 nm')
     parser.add_argument('--macro', default='rha')
     arguments = parser.parse_args()
+    if not arguments.def_file and not arguments.same_as:
+        fail_to_run('name a DEF or an abstract to compare with (--same-as)')
+    if arguments.def_file and not arguments.tech_lef:
+        fail_to_run('a DEF is compared with the help of the technology LEF (--tech-lef)')
+
+    if not arguments.def_file:
+        failures = compare_abstracts(arguments.lef, arguments.same_as, arguments.macro)
+        for failure in failures:
+            print(f'FAIL {failure}')
+        if failures:
+            return 1
+        print(f'PASS {arguments.lef} equals {arguments.same_as}')
+        return 0
 
     technology = read_technology(arguments.tech_lef)
     size, origin, lef_pins, obstructions = read_lef(arguments.lef, arguments.macro)
     die, def_pins, extents = read_def(arguments.def_file, technology)
     failures = []
+    if arguments.same_as:
+        failures += compare_abstracts(arguments.lef, arguments.same_as, arguments.macro)
 
     # SIZE
     die_size = (die[2] - die[0], die[3] - die[1])
