@@ -530,11 +530,19 @@ shift  FF      +364.0              +365.5              +5.0               +3.3
 The mean clock arrivals in the header lie within 6.4 ps of sign-off's.
 
 The read-back uses the flow's extraction and sign-off extracts its own, which
-accounts for the 9.9 ps at func SS on the same path. In shift mode
-``scan_en`` is held at 1, and OpenSTA then passes no clock edge through the
-ASAP7 clock gates, which leaves 16,563 registers untimed. The read-back frees
-``scan_en`` in that mode, as sign-off's own timing does, and an integrator
-reading the shift SDC in OpenSTA must do the same.
+accounts for the 9.9 ps at func SS on the same path.
+
+The shift SDC leaves ``scan_en`` free. The ASAP7 clock gate has a second
+clock arc whose condition holds when its SE pin is 1, and OpenSTA then
+disables the gate's unconditional arc, so a clock gate whose SE is held at 1
+passes no rising edge and the registers behind it go untimed. ``scan_en``
+reaches only SE pins (14,228 scan flops and 927 clock gates), so freeing it
+adds only its own paths to those pins, with setup slack above 5 ns at SS and
+hold slack above 37 ps at FF. A chip-level SDC that holds ``scan_en`` at 1
+meets the same effect in OpenSTA. The read-back times each SDC as written and
+counts the unconstrained endpoints in each mode at each corner: none in
+either mode. Release 1.0's shift SDC held ``scan_en`` at 1 and left 16,707
+endpoints unconstrained, and the read-back fails on it (its planted case).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -554,8 +562,15 @@ One gap is larger, on the safe side, and is allowed in
 ``signoff/model_arcs.allow``: the setup of ``res_ready``, where the model is
 17.8 ps pessimistic. The router's timer writes the models and gives an
 OA331x1 on that path, with two of its inputs on one net, about 12 ps more
-delay than the sign-off timer. The rest of the gap is not explained. The
-table gives the functional model at SS.
+delay than the sign-off timer, because it takes two inputs on one net as
+switching together. The other 5.5 ps (fall) to 6.9 ps (rise) come from the
+model writer, not its timer: the model lies that far above the router's own
+flat timing of the same path. The difference stays the same at input and
+clock slews of 5, 40 and 80 ps, without derates, with the shared-net arcs
+disabled, and it is still 3.8 to 4.6 ps on the next-worst endpoint once the
+OA331x1 is disabled. OCV derate, clock latency and pessimism removal are ruled
+out, since hold agrees within 0.1 ps. Its cause is not known. The table gives
+the functional model at SS.
 
 ======================  ==============  ========  =========  ========  ======
 Arc                     Ports           Clock     Model ps   Flat ps   Gap ps
@@ -611,6 +626,3 @@ Known weaknesses
 - The timing models give ``res_ready`` a setup up to 17.9 ps longer than
   flat timing of the layout. The error is on the safe side, and its cause is
   only partly known (Timing models).
-- Read in OpenSTA as written, the shift SDC leaves the registers behind the
-  clock gates untimed, because ``scan_en`` is held at 1. Free ``scan_en`` to
-  time them.
