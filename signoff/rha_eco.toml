@@ -63,5 +63,36 @@ built = "build/flow/reports/asap7/rha/base/power_sources.toml"
 [frozen]
 start = "build/flow/results/asap7/rha/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = []
+except = [
+  "_47412_",
+  "_47413_",
+  "_47414_",
+  "_47415_",
+  "_47416_",
+  "_47417_",
+  "_47418_",
+  "_47420_",
+  "_47421_",
+  "_51634_",
+  "rebuffer1879",
+  "rebuffer1880",
+]
 reason = "cells of the loss-of-lock logic that the ECO replaces"
+
+# ECO SIZE
+# Bounds from the patch before layout: the three changed registers' fan-in cones
+# hold 55 gates in the patched synthesis and 62 in the released one, with 46
+# cone ends. The stage adds no repair buffers, so it adds at most the new cones,
+# removes at most the old ones, and reroutes at most one net for each new or
+# removed gate, each cone end and each of the three D pins.
+[[goal]]
+figure = "cells_added"
+max = 55
+
+[[goal]]
+figure = "cells_removed"
+max = 62
+
+[[goal]]
+figure = "nets_rerouted"
+max = 166
