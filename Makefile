@@ -47,15 +47,30 @@ signoff-early: flow-placed
 	$(SIGNOFF) run $(CONFIG_SO) --early $(FLOW_BUILD)/placed.def --out $(SO_BUILD)/early
 
 # SIGN-OFF (outside CI)
-# Every result is rebuilt from the committed files: synthesis, the layout to GDS
-# with its ECO stage, the hand-off views, the project's own checks and their
-# planted faults, then the sign-off command.
-# The hand-off SDC check and the size tables compare with the sign-off run's
-# figures, so they come after it.
-signoff: synth flow-final flow-handoff
-	status=0; $(MAKE) -k checks checks-bad flow-route-bad || status=1; \
-	    $(SIGNOFF) run $(CONFIG_SO) --out $(SO_BUILD)/rha -j 4 $(SIGNOFF_FLAGS) || status=1; \
-	    $(MAKE) -k checks-after || status=1; exit $$status
+# Every result is rebuilt from the committed files: synthesis, the release 1.0
+# layout to GDS with its ECO stage and the hand-off views, then the release 1.1
+# functional ECO on that database with its own views. The project's checks and
+# their planted faults run on both layouts, and the two sign-off runs go side by
+# side with a fixed job count each. The hand-off SDC checks and the size tables
+# compare with the sign-off runs' figures, so they come after them.
+# Only the lines that start sub-makes carry $(MAKE), so that make -n signoff
+# runs no sign-off.
+CONFIG_ECO := signoff/rha_eco.toml
+SO_JOBS    ?= 4
+SO_STATUS  := $(SO_BUILD)/status
+
+signoff: synth flow-final flow-handoff eco-layout-all eco-handoff
+	@rm -rf $(SO_STATUS) && mkdir -p $(SO_STATUS)
+	$(MAKE) -k checks checks-bad flow-route-bad eco-checks eco-checks-bad-all || { mkdir -p $(SO_STATUS); echo checks > $(SO_STATUS)/failed; }
+	status=0; \
+	    $(SIGNOFF) run $(CONFIG_SO) --out $(SO_BUILD)/rha -j $(SO_JOBS) $(SIGNOFF_FLAGS) > $(SO_BUILD)/rha.log 2>&1 & release=$$!; \
+	    $(SIGNOFF) run $(CONFIG_ECO) --out $(SO_BUILD)/rha_eco -j $(SO_JOBS) $(SIGNOFF_FLAGS) > $(SO_BUILD)/rha_eco.log 2>&1 & eco=$$!; \
+	    wait $$release || status=1; wait $$eco || status=1; \
+	    tail -n 45 $(SO_BUILD)/rha.log $(SO_BUILD)/rha_eco.log; \
+	    [ $$status -eq 0 ] || echo signoff >> $(SO_STATUS)/failed
+	$(MAKE) -k checks-after eco-checks-after || { mkdir -p $(SO_STATUS); echo checks-after >> $(SO_STATUS)/failed; }
+	@if [ -f $(SO_STATUS)/failed ]; then echo "make signoff: failed in $$(tr '\n' ' ' < $(SO_STATUS)/failed)"; exit 1; fi
+	@echo "make signoff: both releases signed off and every project check passed"
 
 # PROTOCOL MODELS (outside CI)
 model:

@@ -1085,8 +1085,13 @@ Testbench
 
 The self-checking top-level testbench is written from this specification and
 the interface by someone other than the RTL's author. Each run reads its case
-from ``tests/cases``, which ``model/gen_cases.py`` writes from the reference
-model. Records near a disruption may pass or be lost, but never misassembled,
+from ``tests/cases`` (release 1.0) or ``tests/cases_1v1`` (release 1.1, the
+patched bench), which ``model/gen_cases.py`` writes from the reference model
+with each release's loss-of-lock count. Sign-off takes twelve runs at most, so
+``make eco-bench-rates`` runs the eleven released runs of release 1.1 once more
+at +300 ppm and at -300 ppm, each with its skew stretched to 8 words; all 22
+pass, and the same sweep fails on a copy of the RTL that drops lock after 2
+cycles. Records near a disruption may pass or be lost, but never misassembled,
 and the bench checks every one that passes against its fail tag.
 
 =================  ====================================================================
@@ -1119,6 +1124,9 @@ test=lanes         a forced overflow, the overflow count across a later lane res
                    recovered clock paused for 100 words without a reset, a lane reset
                    while its clock is stopped, one overflow event on every lane, and a
                    last part with ``test_mode`` high and ``scan_clk`` at every root
+test=pause         release 1.1 only: the last lane's recovered clock stopped for two
+                   words and later for one word in mid-traffic, each lost lock counted
+                   once and every record checked exactly
 =================  ====================================================================
 
 The case ``tests/cases/bad_count`` holds a wrong expected count, and the bench
