@@ -11,10 +11,10 @@ SO_BUILD  := build/signoff
 # --record renews runs/signoff.csv (outside CI)
 SIGNOFF_FLAGS ?=
 
-.PHONY: ci test-model lint-rtl lint-rtl-bad signoff-ci signoff-early equiv-ci model signoff clean
+.PHONY: ci test-model lint-rtl lint-rtl-bad signoff-ci eco-ci signoff-early equiv-ci model signoff clean
 
 # LANDING CHECKS
-ci: test-model lint-rtl lint-rtl-bad signoff-ci synth flow-placed equiv-ci signoff-early flow-check flow-check-bad flow-placed-bad checks-bad-ci check-xcheck check-latency unit-benches bench-bad
+ci: test-model lint-rtl lint-rtl-bad signoff-ci synth flow-placed equiv-ci signoff-early flow-check flow-check-bad flow-placed-bad checks-bad-ci check-xcheck check-latency unit-benches bench-bad eco-ci
 	@echo "ci: every landing check passed"
 
 test-model:
@@ -35,6 +35,11 @@ lint-rtl-bad:
 
 signoff-ci:
 	$(SIGNOFF) run $(CONFIG_SO) --only lock,design,bench,mutants,coverage --out $(SO_BUILD)/ci -j 4
+
+# The release 1.1 sources: the patched bench on its cases, mutants and coverage,
+# the rate sweep and the bench's and sweep's planted faults.
+eco-ci: eco-src eco-bench-rates eco-bench-rates-bad eco-bench-bad eco-pause-released
+	$(SIGNOFF) run $(CONFIG_ECO) --only lock,design,bench,mutants,coverage --out $(SO_BUILD)/ci_eco -j 4
 
 # The placed netlist, with the scan chains stitched, for the equivalence check.
 $(FLOW_BUILD)/placed.v: $(FLOW_BUILD)/placed.def flow/write_placed_netlist.tcl

@@ -14,3 +14,18 @@ rha,setup_slack_ns,0.117659
 rha,synth_cells,33691
 rha,timed_endpoints,60554
 rha,wire_length_um,329644
+rha_eco,bench_fail_latency_core_cycles,15
+rha_eco,bench_records_per_us,531
+rha_eco,cell_area_um2,7776.83
+rha_eco,core_area_um2,23072.3
+rha_eco,die_area_um2,28934
+rha_eco,excepted_endpoints,456
+rha_eco,exceptions,16
+rha_eco,hold_slack_ns,0.003336
+rha_eco,max_delays_ns,0.5
+rha_eco,period_ns,0.941
+rha_eco,power_mw,68.6655
+rha_eco,setup_slack_ns,0.109924
+rha_eco,synth_cells,34186
+rha_eco,timed_endpoints,60554
+rha_eco,wire_length_um,330213
