@@ -28,5 +28,14 @@ $(ECO_DESIGN): $(ECO_DIR)/src.sha256
 	done
 	mv $(ECO_SRC).new $(ECO_SRC)
 
-eco-synth: $(ECO_DESIGN)
+# The sub-make rewrites the netlist only when its stamp's content changes, so
+# what depends on it is not redone otherwise. Inside that sub-make the netlist
+# is synthesis's own target.
+ECO_SYNTH_NETLIST := $(ECO_DIR)/synth/rha.v
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+ifneq ($(SYNTH_DIR),$(ECO_DIR)/synth)
+$(ECO_SYNTH_NETLIST): $(ECO_DESIGN) FORCE
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_DIR)/synth RTL_FILES="$(ECO_RTL_FILES)"
+endif
