@@ -164,9 +164,11 @@ that shows it.
        records until the next marker group.
      - serious
      - Lock drops when one lane stays empty for 32 core cycles while another
-       holds words. A pause shorter than that is caught only by the next
-       marker group, and the records in between can be misassembled. That
-       residual weakness is stated in the interface.
+       holds words (release 1.0). Release 1.1 drops it after 3 cycles, the
+       smallest count that no running lane reaches, so a stop of two words or
+       more on the last lane is caught. A one-word stop in some phases, and a
+       stop shorter than a leading lane's lead plus two words, are still left
+       to the next idle or marker slot, as the interface states.
      - test=lanes (a recovered clock paused for 100 words without a
-       reset). A shorter pause has no test, because it is the stated
-       weakness
+       reset); test=pause in release 1.1 (a two-word and a one-word stop),
+       which fails on release 1.0

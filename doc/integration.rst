@@ -10,17 +10,42 @@ clocks. It takes one clk_core and its set of resets, lanes and scan pins.
 The ports, records and registers are specified in Mannheim-RHA interface, and
 the design behind them in Mannheim-RHA specification.
 
-Every figure below comes from run 009, the ``make signoff`` of release 1.0
-from a clean clone, in which the block passes sign-off (SIGNOFF PASS) and
-every project check passes. Run 010 on the same build passed sign-off's
-release bars. The layout is the one of run 007, byte for byte in its DEF. The
-worst setup slack is +117.7 ps at SS and the worst hold slack +3.3 ps at FF,
-over both modes.
+This is release 1.1, a functional ECO of release 1.0. Its figures come from
+run 012, the ``make signoff`` from a clean clone that rebuilt release 1.0,
+built the ECO on its routed database and signed off both (SIGNOFF PASS), and
+run 013 passed sign-off's release bars on the ECO. Figures that the ECO did
+not change are those of run 009, the release 1.0 sign-off, and are marked so;
+the clock, Gray-bus, port and power checks on the ECO layout give them within
+0.1 ps and 0.01 mW.
+The worst setup slack is +109.9 ps at SS and the worst hold slack +3.3 ps at
+FF, over both modes.
 
-The block has 37,833 placed cells against the requirements' estimate of
+The block has 37,855 placed cells against the requirements' estimate of
 about 51,000, with the elastic buffers at their largest allowed depth and no
 logic added or cut (Mannheim-RHA specification, Size). The known weaknesses
 are listed at the end of these notes.
+
+Changes in release 1.1
+----------------------
+
+- Function: lock is lost at the end of the 3rd core cycle in which one lane's
+  skid slice is empty while another lane's holds a word, in place of the
+  32nd. A recovered clock that stops without a lane reset now drops lock
+  before a record is made from its later words, on the last lane for any stop
+  of two words or more (Mannheim-RHA interface, Alignment and lock). No port,
+  register, record format or other rule changed.
+- Layout: an ECO on the released routed database. Ports, pin shapes and
+  order, the outline, the clock trees and every placed cell are unchanged but
+  for 34 cells added and 12 removed in the aligner, and 109 nets rerouted.
+  The LEF abstract equals release 1.0's (``make check-lef`` with
+  ``LEF_REFERENCE``), so the chip's floorplan and routing need no change.
+- Timing: the worst setup at func SS is 7.7 ps lower (+109.9 ps), on a path
+  inside the aligner. Port budgets, clock insertion, skew and the Gray-bus
+  figures are unchanged, and so is hold (+3.3 ps at FF). The timing models
+  were written again from the ECO database.
+- Hand-off SDC: the shift SDC leaves ``scan_en`` free and times every
+  register in OpenSTA as written (Hand-off SDC). Release 1.0's held it at 1
+  and left 16,707 endpoints unconstrained.
 
 Outline and pins
 ----------------
@@ -473,10 +498,11 @@ on the routed layout of run 009, in ps.
 Hand-off views
 --------------
 
-``make signoff`` builds the views below from a clean checkout into
-``build/handoff/``, after the layout and before the sign-off command
-(``make flow-handoff`` alone once the layout is built). They need none of this
-repository's tools to be read.
+``make signoff`` builds the views below from a clean checkout, those of
+release 1.1 from the ECO database into ``build/handoff_eco/`` (``make
+eco-handoff``) and those of release 1.0 into ``build/handoff/`` (``make
+flow-handoff``), after the layouts and before the sign-off runs. The chip
+takes release 1.1's. They need none of this repository's tools to be read.
 
 ===================  ================================================  ==========================
 View                 Contents                                          Files
@@ -521,16 +547,16 @@ its worst slack against sign-off's in the same mode and corner. The limit is
 =====  ======  ==================  ==================  =================  =================
 Mode   Corner  Setup, hand-off ps  Setup, sign-off ps  Hold, hand-off ps  Hold, sign-off ps
 =====  ======  ==================  ==================  =================  =================
-func   SS      +107.8              +117.7              +17.2              +17.2
-func   FF      +313.7              +317.7              +5.0               +3.3
-shift  SS      +244.6              +249.0              +6.5               +9.1
-shift  FF      +364.0              +365.5              +5.0               +3.3
+func   SS      +105.0              +109.9              +17.2              +17.2
+func   FF      +313.2              +317.3              +5.0               +3.3
+shift  SS      +243.7              +248.0              +6.5               +9.1
+shift  FF      +363.6              +365.0              +5.0               +3.3
 =====  ======  ==================  ==================  =================  =================
 
-The mean clock arrivals in the header lie within 6.4 ps of sign-off's.
-
-The read-back uses the flow's extraction and sign-off extracts its own, which
-accounts for the 9.9 ps at func SS on the same path.
+The table is release 1.1's (run 012). The mean clock arrivals in the header
+lie within 6.4 ps of sign-off's. The read-back uses the flow's extraction and
+sign-off extracts its own, which accounts for the 4.9 ps at func SS on the
+same path (9.9 ps on release 1.0).
 
 The shift SDC leaves ``scan_en`` free. The ASAP7 clock gate has a second
 clock arc whose condition holds when its SE pin is 1, and OpenSTA then
@@ -570,7 +596,8 @@ clock slews of 5, 40 and 80 ps, without derates, with the shared-net arcs
 disabled, and it is still 3.8 to 4.6 ps on the next-worst endpoint once the
 OA331x1 is disabled. OCV derate, clock latency and pessimism removal are ruled
 out, since hold agrees within 0.1 ps. Its cause is not known. The table gives
-the functional model at SS.
+the functional model at SS of release 1.1, written from the ECO database
+(run 012). Release 1.0's model gives the same figures within 0.05 ps.
 
 ======================  ==============  ========  =========  ========  ======
 Arc                     Ports           Clock     Model ps   Flat ps   Gap ps
@@ -610,9 +637,12 @@ arc 12 ps short, a pin moved by 0.216 um).
 Known weaknesses
 ----------------
 
-- A recovered clock that pauses for fewer than 32 core cycles without a lane
-  reset is caught only by the next marker group, and the records in between
-  can be misassembled.
+- A stop of the last lane's recovered clock that costs exactly one word is
+  caught by the empty rule only in most phases, and a lane that runs s words
+  ahead of the last is caught by it only for stops of s + 2 words or more.
+  Otherwise the next idle or marker slot drops lock, and the records in
+  between can be misassembled (Mannheim-RHA specification, Alignment and
+  lock).
 - The SRAM views are typical only, and the macros are timed with a 10% derate
   each way. Every figure of a path into or out of an SRAM is therefore an
   estimate, and so are the timing models at SS and FF, the power and the IR
@@ -621,7 +651,7 @@ Known weaknesses
   because it cannot pair the copies that the clock tree step makes of the
   clock gates. Sign-off's own equivalence check (final netlist against the
   synthesized one) and its RTL check (final netlist against the RTL) pass in
-  run 009. Both hold ``scan_en`` and ``test_mode`` at 0 and leave
+  run 012 on both releases. Both hold ``scan_en`` and ``test_mode`` at 0 and leave
   ``scan_out`` out, which the scan shift check covers.
 - The timing models give ``res_ready`` a setup up to 17.9 ps longer than
   flat timing of the layout. The error is on the safe side, and its cause is

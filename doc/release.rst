@@ -1,5 +1,46 @@
-Mannheim-RHA release 1.0
-========================
+Mannheim-RHA releases
+=====================
+
+Release 1.1
+-----------
+
+Release 1.1 is the ``rha`` block at commit 3856991: release 1.0 with one
+functional change, made as an ECO on its routed database. Lock is lost at the
+end of the 3rd core cycle in which one lane's skid slice is empty while
+another lane's holds a word, in place of the 32nd, so a recovered clock that
+stops without a lane reset drops lock before a record is made from its later
+words (Mannheim-RHA specification, Alignment and lock). The RTL, bench and
+design description of release 1.0 stay as they are, and the change stands as
+patches in ``eco/``.
+
+``make signoff`` in a clean clone of that commit, with an empty ``build/`` and
+an empty HOME, rebuilt release 1.0 and signed it off with
+``signoff/rha.toml``, built the ECO and signed it off with
+``signoff/rha_eco.toml`` side by side, and ran the project's checks on both
+layouts (run 012)::
+
+    @RUN012@
+
+``signoff run signoff/rha_eco.toml --release`` on the same build gave
+(run 013)::
+
+    @RUN013@
+
+The ECO added 34 cells and removed 12 in the aligner, moved none and rerouted
+109 nets. Ports, pins, outline, clock trees and placement are frozen, and the
+LEF abstract equals release 1.0's. The worst setup slack is +109.9 ps (7.7 ps
+below release 1.0) and the worst hold slack +3.3 ps, unchanged.
+
+Nothing is open. ``signoff/pending`` holds no row. Known weaknesses are those
+of release 1.0 below, with the first replaced: a stop of the last lane's
+recovered clock that costs exactly one word is caught by the empty rule only
+in most phases, and a lane that runs s words ahead of the last is caught by it
+only for stops of s + 2 words or more. Otherwise the next idle or marker slot
+drops lock, and the records in between can be misassembled. Read in OpenSTA,
+release 1.1's shift SDC times every register; release 1.0's did not.
+
+Release 1.0
+-----------
 
 Release 1.0 is the ``rha`` block at commit 8ceb05e: the frozen RTL of
 commit f1b6c89, laid out on the frozen outline of 340.200 x 85.050 um on
@@ -22,7 +63,7 @@ Nothing is open. ``signoff/pending`` holds no row, and every target of the
 requirements is met with the figures in the README's table.
 
 Hand-off
---------
+~~~~~~~~
 
 ``make signoff`` writes the views into ``build/handoff/``: the GDS, the LEF
 abstract, timing models for the functional mode at SS, TT and FF and for
@@ -33,7 +74,7 @@ for the chip, each from run 009, and the checks that hold the views to the
 layout.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 - A recovered clock that pauses for fewer than 32 core cycles without a lane
   reset is caught only by the next marker group.

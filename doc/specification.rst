@@ -324,7 +324,11 @@ once, while the stopped lane may restart up to a skew earlier. The spacing
 must then exceed the skew twice over plus half the hold window and half the
 empty window: 8 + 12.5 + 1.5 + 8 = 30 words with the 3-cycle empty window
 (44.5 words with release 1.0's 32 cycles). We require 64 words, which leaves
-34 words over that bound. A backlog already buffered when lock drops
+34 words over that bound. ``make model`` runs the alignment model at the
+3-cycle window: its scaled sum is 2 + 3 + 1.5 + 2 = 8.5 words, and it passes at
+a spacing of 8 (1,290,368 states) and fails at 7 with a lock confirmed one
+period off, so the sum stays a safe bound (Protocol models, Lane alignment
+model). A backlog already buffered when lock drops
 adds to the sum, so a later change that deepens the skid slices or lengthens
 either window must repeat this sum.
 
@@ -959,6 +963,12 @@ sizing parameter, and ``EB_DEPTH`` is already at 48, the largest allowed. At
 depth 32 the core pipeline came to about 19,000 cells and each lane to about
 2,900, so no allowed depth reaches the estimate. No logic was added to reach
 it and none was cut, so every unit is at full size.
+
+Release 1.1 keeps release 1.0's layout and changes 46 cells of it, so it has
+37,855 placed cells (34 added, 12 removed, run 012). Its own synthesis of the
+patched RTL gives 34,186 cells, because synthesis maps the whole design anew
+from one changed constant. The layout takes only the three changed registers'
+fan-in cones from it. The tables below describe release 1.0.
 
 Unit sizes
 ~~~~~~~~~~

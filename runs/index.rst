@@ -17,6 +17,9 @@ Run  Date        Stage reached      WNS       TNS    Hold WNS  Overflow  DRC    
 008  2026-12-25  GDS, sign-off      +117.7    0      +3.3      0         0      7,775        clean checkout, PASS
 009  2026-12-25  GDS, sign-off      +117.7    0      +3.3      0         0      7,775        clean clone, recorded
 010  2026-12-25  release            +117.7    0      +3.3      0         0      7,775        --release, PASS
+011  2026-12-26  ECO, sign-off      +109.9    0      +3.3      0         0      7,777        1.1 ECO, SIGNOFF PASS
+012  2026-12-26  GDS, sign-off      +109.9    0      +3.3      0         0      7,777        clean clone, 1.0 and 1.1
+013  2026-12-26  release            +109.9    0      +3.3      0         0      7,777        1.1 --release, PASS
 ===  ==========  =================  ========  =====  ========  ========  =====  ===========  ===========================
 
 - 001: first synthesis and the buffer depth.
@@ -29,3 +32,7 @@ Run  Date        Stage reached      WNS       TNS    Hold WNS  Overflow  DRC    
 - 008: make signoff from a clean checkout reproduces run 007.
 - 009: make signoff from a clean clone on the new locked limits exits 0, recorded.
 - 010: the release run of 1.0 on run 009's build.
+- 011: the release 1.1 ECO on the released database and its first sign-off.
+- 012: make signoff from a clean clone signs off release 1.0 and the 1.1 ECO
+  side by side, recorded.
+- 013: the release run of 1.1 on run 012's build.

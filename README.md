@@ -14,56 +14,75 @@ The block is one flat level, `rha`, on ASAP7 at 1.0625 GHz (clk_core 0.941 ns).
 with the south edge with their pins facing the bank channels, the queue at the
 east end, the lanes in the north band under their pins.*
 
-**Status: release 1.0, commit 8ceb05e.** `make signoff` from a clean
-clone of that commit exited 0 with SIGNOFF PASS and every project check
-passing (run 009), and `signoff run signoff/rha.toml --release` on the same
-build gave SIGNOFF PASS (run 010). Nothing is open. The block counts as signed
-off only because the release run passed, and any later change needs a new
-one. The release note is `doc/release.rst`.
+**Status: release 1.1 (a functional ECO of release 1.0) at commit 3856991.**
+Release 1.1 drops lock at the end of the 3rd core cycle in which one lane's
+skid slice is empty while another's holds a word, where release 1.0 waited 32
+cycles and let a short stop of a recovered clock misassemble records until
+the next marker group. The change is a patch in `eco/` against the released
+RTL, bench and design description, and the layout is an ECO on the released
+routed database: 34 cells added, 12 removed, none moved, 109 nets rerouted,
+with ports, pins, outline, clock trees and placement frozen. `make signoff`
+from a clean clone of 3856991 rebuilt release 1.0 and signed it off with
+`signoff/rha.toml`, built the ECO and signed it off with
+`signoff/rha_eco.toml`, side by side, and ran the project's checks on both
+layouts (run 012). `signoff run signoff/rha_eco.toml --release` on that build
+gave SIGNOFF PASS (run 013). Nothing is open. The release note is
+`doc/release.rst`.
+
+Release 1.0 (commit 8ceb05e, runs 009 and 010) still rebuilds from
+`make signoff` with its DEF unchanged, and stays signed off.
 
 ## Targets
 
 All timing at SS 0.63 V 100 C with 5% OCV, hold also at FF, with extracted
-parasitics. Every figure comes from run 009 on commit 8ceb05e, unless
-the row names another run. The runs are in `runs/`.
+parasitics. Figures are release 1.1's from run 012 on commit 3856991 unless
+the row names another run; release 1.0's are in runs 009 and 010. The runs
+are in `runs/`.
 
-| Target | Requirement | Measured | Run |
+| Target | Requirement | Measured (release 1.1) | Run |
 |---|---|---|---|
-| clk_core setup, both modes | 0.941 ns with 28 ps uncertainty | +117.7 ps worst (func SS), +249.0 ps (shift SS) | 009 |
-| hold, both modes | 10 ps uncertainty | +3.3 ps worst (FF, both modes) | 009 |
-| throughput | 531 M records/s | 531 records/us (test=workload at +300 ppm) | 009 |
-| fail-capture latency | at most 14 core cycles from the core-side read of the aligned lanes | 11 core cycles (`make check-latency`, test=rows); 15 from the pins | 009 |
-| clock skew, every domain | 80 ps | 65.4 ps worst (clk_core and scan_clk, SS) | 009 |
-| insertion delay, every clock | at most 350 ps | 293.8 ps worst (scan_clk, shift, SS) | 009 |
-| Gray bus spread / delay | under 200 ps / 500 ps | 69.1 ps / 230.4 ps worst | 009 |
-| lane input window | valid 0.1 to 0.8 ns after rxclk | +939 ps setup, +17.2 ps hold (SS), met in sign-off | 007; 009 has the same DEF |
-| result port | 470 ps output delay, 400 ps ready input delay | +210 ps output (009), +166 ps ready setup (007; 009 has the same DEF) | 009 |
-| SLVT share | at most 32% | 5.40% | 009 |
-| outline | 4:1 strip at 54% start, frozen | 340.200 x 85.050 um, 53.99% at the floorplan (run 006); die goal 28,933 to 28,935 um2 met | 009 |
-| edges | lanes north in order, result south, control west | floorplan check and pin table | 009 |
-| routing layers | M1 to M7 | M2 to M7 used, 0 DRC and router violations | 009 |
-| static IR drop | at most 3% per rail | 0.74% (5.2 mV), fed at the chip's drop points | 009 |
-| size | about 51,000 placed cells (an estimate) | 37,833 placed, 33,691 synthesized at `EB_DEPTH` 48, the largest allowed; nothing added or cut (specification, Size) | 009 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC per mode | all built by `make signoff`; SDC read-back within 9.9 ps of sign-off, model arcs within 1 ps except one safe-side gap of 17.9 ps, LEF matching the DEF | 009 |
+| clk_core setup, both modes | 0.941 ns with 28 ps uncertainty | +109.9 ps worst (func SS; 1.0: +117.7), +248.0 ps (shift SS) | 012 |
+| hold, both modes | 10 ps uncertainty | +3.3 ps worst (FF, both modes), bank 5's SRAM write data unchanged by the ECO | 012 |
+| throughput | 531 M records/s | 531 records/us (test=workload at +300 ppm) | 012 |
+| fail-capture latency | at most 14 core cycles from the core-side read of the aligned lanes | 11 core cycles (`make check-latency`, test=rows); 15 from the pins | 012 |
+| loss of lock on a stopped recovered clock | promptly, with no false loss at +/-300 ppm, 8 words of skew | end of the 3rd empty cycle (derived in the specification, Alignment and lock); test=pause passes (fails on 1.0); 22 released runs at +/-300 ppm with 8 words of skew pass | 012 |
+| clock skew, every domain | 80 ps | 65.4 ps worst (clk_core and scan_clk, SS) | 012 |
+| insertion delay, every clock | at most 350 ps | 293.7 ps worst (scan_clk, shift, SS) | 012 |
+| Gray bus spread / delay | under 200 ps / 500 ps | 69.1 ps / 230.5 ps worst | 012 |
+| lane input window | valid 0.1 to 0.8 ns after rxclk | +939 ps setup, +17.2 ps hold (SS), met in sign-off | 007; 1.1 keeps the input cells and wires |
+| result port | 470 ps output delay, 400 ps ready input delay | +210 ps output, ready setup met in sign-off | 012 |
+| SLVT share | at most 32% | 5.39% | 012 |
+| outline | 4:1 strip at 54% start, frozen | 340.200 x 85.050 um, unchanged (frozen check); die goal 28,933 to 28,935 um2 met | 012 |
+| edges | lanes north in order, result south, control west | pins and pin order frozen, 0 changes | 012 |
+| routing layers | M1 to M7 | M2 to M7 used, 0 DRC and router violations | 012 |
+| static IR drop | at most 3% per rail | 0.74% (5.2 mV), fed at the chip's drop points | 012 |
+| size | about 51,000 placed cells (an estimate) | 37,855 placed (37,833 in 1.0), 34,186 synthesized from the patched RTL; `EB_DEPTH` 48 is the largest allowed and nothing was added (specification, Size) | 012 |
+| ECO size | goals set from the patch | 34 added (at most 55), 12 removed (at most 62), 109 nets rerouted (at most 166) | 012 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC per mode | built from the ECO database; abstract equal to 1.0's; SDC read-back within 6.4 ps of sign-off with 0 unconstrained endpoints in both modes at SS and FF; model arcs within 1 ps except one safe-side gap | 012 |
 
 The per-lane Gray bus table, the clock insertion per clock and corner, the pin
-table and the feed points are in `doc/integration.rst`.
+table, the feed points and what changed for the integrator are in
+`doc/integration.rst`.
 
 ## Closed and open
 
 Closed: the specification and interface (`doc/`), the Murphi models of the
 bank pipeline and the alignment protocol, the reference model and the
-self-checking testbench (11 runs, mutants 30 of 30 and 20 of 20, coverage
-100%), synthesis and the placed netlist proved equal to the RTL, the layout to
-GDS with its ECO stage, the hand-off views with their checks, the project's
-checks, and release 1.0.
+self-checking testbench (release 1.1: 12 runs, mutants 30 of 30 and 20 of 20,
+coverage 100%, and a rate sweep of 22 runs), synthesis and the placed netlist
+proved equal to the RTL, the layout to GDS with its ECO stage, release 1.0,
+the release 1.1 ECO with its own sign-off configuration, the hand-off views of
+both releases with their checks, and the project's checks on both layouts.
 
 Open: nothing. `signoff/pending` holds no row.
 
 Known weaknesses, stated in the specification and the integration notes:
 
-- a recovered clock that pauses for less than 32 core cycles without a lane
-  reset is found only by the next marker group;
+- a stop of the last lane's recovered clock that costs exactly one word is
+  caught by the empty rule only in most phases, a lane that runs s words ahead
+  is caught by it only for stops of s + 2 words or more, and both are
+  otherwise found at the next idle or marker slot, with the records in
+  between misassembled (specification, Alignment and lock);
 - the RTL's assertions fire from a random start state before reset (they guard
   on the synchronized reset);
 - paths into the SRAMs rest on their typical-only timing views with a 10%
@@ -71,11 +90,12 @@ Known weaknesses, stated in the specification and the integration notes:
   are estimates;
 - the equivalence checker proves the placed netlist but gives no answer on the
   netlist after the clock tree, whose copied clock gates it cannot pair
-  (sign-off's own equivalence and RTL checks pass on the final netlist);
+  (sign-off's own equivalence and RTL checks pass on both final netlists);
 - the timing models give `res_ready` a setup up to 17.9 ps longer than flat
-  timing, on the safe side, with the cause only partly known;
-- read in OpenSTA as written, the shift SDC leaves the registers behind clock
-  gates untimed until `scan_en` is freed.
+  timing, on the safe side; about 12 ps come from the router's timer and 5.5
+  to 6.9 ps from its model writer, for a reason not found;
+- the ECO costs 7.7 ps of setup at func SS, on a net that a new gate loads
+  across the aligner (run 011).
 
 ## Build and test
 
@@ -89,16 +109,19 @@ synthesis, the flow through legal placement, the floorplan and scan checks
 with their planted faults, the equivalence check of the placed netlist against
 the RTL, `signoff run --early` on the placed DEF, the project checks that need
 no clock tree with their planted faults, the four-state run, the latency
-check, and the unit benches. It takes about 6 minutes on 15 cores.
+check, the unit benches, and the release 1.1 sources (`make eco-ci`: the
+patched bench, mutants and coverage, the rate sweep and their planted faults).
 
 `make signoff` rebuilds every result from a clean checkout: synthesis, the
-layout to GDS with its ECO stage, the hand-off views under `build/handoff/`
-(GDS, LEF, Liberty per corner and mode, netlist, SPEF, stand-alone SDC per
-mode), the project's checks and their planted faults, then
-`signoff run signoff/rha.toml`, then the read-back of the hand-off SDC against
-sign-off's slacks and the size tables. `make signoff SIGNOFF_FLAGS=--record`
-renews `runs/signoff.csv`. `make model` runs the two Murphi models (outside
-CI).
+release 1.0 layout to GDS with its ECO stage and its hand-off views under
+`build/handoff/`, the patched sources of release 1.1 (`make eco-src`), their
+synthesis and the functional ECO on the released database (`make eco-layout`)
+with its views under `build/handoff_eco/`, the project's checks and their
+planted faults on both layouts, then `signoff run signoff/rha.toml` and
+`signoff run signoff/rha_eco.toml` side by side at 4 jobs each, then the
+read-back of each hand-off SDC against its sign-off and the size tables.
+`make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make model`
+runs the two Murphi models (outside CI).
 
 Needed tools: the sign-off command `signoff`, OpenROAD (`openroad`, `sta`) and
 OpenROAD-flow-scripts with the ASAP7 platform, Verilator, Yosys, KLayout,
@@ -111,12 +134,13 @@ never committed.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file |
-| `tb/`, `tests/` | testbench, latency monitor, cases, unit benches, check inputs |
+| `rtl/` | SystemVerilog, one module per file (frozen at release 1.0) |
+| `eco/` | release 1.1 patches against the released RTL, bench and design description |
+| `tb/`, `tests/` | testbench (frozen at release 1.0), latency monitor, cases of each release, unit benches, check inputs |
 | `model/` | Python reference model, case generator, Murphi models |
 | `constraints/` | SDC for the functional and scan shift modes |
-| `flow/` | floorplan, pins, power grid, scan, placement, clock trees, routing, ECO, hand-off views |
-| `mk/` | make rules of the hand-off checks and the latency check |
+| `flow/` | floorplan, pins, power grid, scan, placement, clock trees, routing, ECO stages, hand-off views |
+| `mk/` | make rules of the hand-off checks, the latency check and the release 1.1 ECO |
 | `scripts/` | the project's own checks and table generators |
 | `signoff/` | sign-off configuration, locked limits, feed points, open items, model gap allowance |
 | `doc/` | specification, interface, review table, models, integration notes, release note |
