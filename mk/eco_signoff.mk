@@ -3,6 +3,7 @@
 # each in folders of its own. Its sub-makes take the patched sources and their
 # own synthesis folder, so that nothing of release 1.0 is rebuilt.
 ECO_HANDOFF    := $(abspath build/handoff_eco)
+ECO_LOGS        = $(FLOW_BUILD)/logs/asap7/rha/$(ECO_VARIANT)
 ECO_CHECKS_DIR := build/checks_eco
 ECO_VIEW_VARS   = HANDOFF=$(ECO_HANDOFF) HANDOFF_RESULTS=$(ECO_RESULTS) VIEW_LOGS=$(ECO_LOGS) \
                   VIEW_SDC_DIR=$(FLOW_BUILD)/views_eco
