@@ -19,12 +19,15 @@ an empty HOME, rebuilt release 1.0 and signed it off with
 ``signoff/rha_eco.toml`` side by side, and ran the project's checks on both
 layouts (run 012)::
 
-    @RUN012@
+    make signoff exit 0 wall 4830 s start 2026-12-26T04:21:58Z end 2026-12-26T05:42:28Z
+    SIGNOFF PASS rha: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS rha_eco: 30 passed; not applicable: antenna, levels, faults, record
 
 ``signoff run signoff/rha_eco.toml --release`` on the same build gave
 (run 013)::
 
-    @RUN013@
+    signoff --release exit 0 wall 1723 s start 2026-12-26T05:37:12Z end 2026-12-26T06:05:55Z
+    SIGNOFF PASS rha_eco: 31 passed; not applicable: antenna, levels, faults
 
 The ECO added 34 cells and removed 12 in the aligner, moved none and rerouted
 109 nets. Ports, pins, outline, clock trees and placement are frozen, and the
