@@ -2,9 +2,11 @@
 import argparse
 import glob
 import gzip
+import math
 import os
 import re
 import sys
+import tomllib
 from collections import defaultdict
 
 TARGET_UTILIZATION = 0.54
@@ -480,11 +482,14 @@ def check_layers(report, layout, settings):
                  if not high else f"supply wires above {TOP_LAYER}: {high}")
 
 
-def check_scan(report, layout, library, netlist):
-    flops = [name for name, entry in layout.components.items() if library.is_scan_flop(entry[0])]
+def check_scan(report, layout, library, netlist, spares=None):
+    skipped = spares or {}
+    flops = [name for name, entry in layout.components.items()
+             if library.is_scan_flop(entry[0]) and name not in skipped]
     plain_flops = [name for name, entry in layout.components.items()
                    if entry[0] in library.sequential and entry[0] not in library.clock_gates
-                   and not library.is_scan_flop(entry[0]) and not {"RESETN", "SETN"} & library.inputs[entry[0]]]
+                   and not library.is_scan_flop(entry[0]) and not {"RESETN", "SETN"} & library.inputs[entry[0]]
+                   and name not in skipped]
     report.check("scan flops", not plain_flops, f"{len(flops)} scan flops, every flop without an asynchronous reset"
                  if not plain_flops else f"{len(plain_flops)} plain flops, such as {[plain(n) for n in plain_flops[:3]]}")
 
@@ -495,6 +500,7 @@ def check_scan(report, layout, library, netlist):
             first_stages.add(flop)
 
     on_chain = set()
+    spares_on_chain = {}
     problems = []
     for chain in range(CORE_CHAINS + LANES):
         wanted = "clk_core" if chain < CORE_CHAINS else f"rxclk{chain - CORE_CHAINS}"
@@ -504,6 +510,18 @@ def check_scan(report, layout, library, netlist):
         while net is not None:
             loads = netlist.buffered_loads(net)
             following = [inst for inst, pin in loads if pin == "SI" and inst != "PIN"]
+            stitched = [inst for inst in following if inst in skipped]
+            if stitched:
+                # A spare stitched into the chain is passed through, so that the
+                # chain's own flops are still traced and the spare is reported.
+                for inst in stitched:
+                    spares_on_chain.setdefault(inst, chain)
+                following = [inst for inst in following if inst not in skipped]
+                if (not following and len(stitched) == 1 and stitched[0] not in members
+                        and not any(inst == "PIN" and pin == out_port for inst, pin in loads)):
+                    members.append(stitched[0])
+                    net = netlist.output_net(stitched[0])
+                    continue
             if len(following) == 1 and following[0] not in on_chain and following[0] not in members:
                 members.append(following[0])
                 net = netlist.output_net(following[0])
@@ -513,6 +531,7 @@ def check_scan(report, layout, library, netlist):
                 problems.append(f"chain {chain} breaks after {len(members)} flops")
                 members = []
                 break
+        members = [member for member in members if member not in skipped]
         if not members:
             if not problems or not problems[-1].startswith(f"chain {chain} "):
                 problems.append(f"chain {chain} is missing")
@@ -535,6 +554,253 @@ def check_scan(report, layout, library, netlist):
     report.check("scan enable", not loose, "scan_en drives every SE through buffers" if not loose
                  else f"{len(loose)} SE pins not on scan_en, such as {[plain(n) for n in loose[:3]]}")
 
+    if spares is not None:
+        spare_flops = [name for name in spares if library.is_scan_flop(layout.components[name][0])]
+        found = [f"{plain(name)} on chain {chain}" for name, chain in sorted(spares_on_chain.items())]
+        report.check("spare scan", spare_flops and not found,
+                     f"none of the {len(spare_flops)} spare flops on a scan chain" if spare_flops and not found
+                     else "; ".join(found) if found else "no spare flops in the layout")
+
+
+# SPARE CELLS
+class SparePlan:
+    def __init__(self, path):
+        with open(path, "rb") as stream:
+            plan = tomllib.load(stream)
+        missing = [key for key in ("prefix", "radius_um", "tie_fanout", "tie_cell", "kinds", "logic", "island")
+                   if key not in plan]
+        if missing:
+            raise ValueError(f"{path} has no {', '.join(missing)}")
+        unknown = [kind for kind in list(plan["logic"]) + ["ff"] if kind not in plan["kinds"]]
+        if unknown:
+            raise ValueError(f"{path} gives no cell for {', '.join(unknown)}")
+        for island in plan["island"]:
+            if len(island.get("center", [])) != 2 or "name" not in island:
+                raise ValueError(f"{path} has an island without a name or a center")
+        self.path = path
+        self.prefix = plan["prefix"]
+        self.radius = float(plan["radius_um"])
+        self.tie_fanout = int(plan["tie_fanout"])
+        self.tie_cell = plan["tie_cell"]
+        self.bound = plan.get("distance_bound_um")
+        self.islands = {island["name"]: island for island in plan["island"]}
+        self.logic = dict(plan["logic"])
+        self.kinds = dict(plan["kinds"])
+        self.clocks = sorted({clock for island in plan["island"] for clock in island.get("flops", {})})
+
+    def cells(self, island):
+        cells = {kind: (self.kinds[kind], count) for kind, count in self.logic.items() if count}
+        for clock, count in self.islands[island].get("flops", {}).items():
+            cells[f"ff_{clock}"] = (self.kinds["ff"], count)
+        return cells
+
+    def distance_kinds(self):
+        return [kind for kind, count in self.logic.items() if count] + [f"ff_{clock}" for clock in self.clocks]
+
+
+def find_spares(layout, plan):
+    spares = {}
+    strays = []
+    islands = sorted(plan.islands, key=len, reverse=True)
+    for name in layout.components:
+        text = plain(name)
+        if not text.startswith(plan.prefix):
+            continue
+        rest = text[len(plan.prefix):]
+        island = next((island for island in islands if rest.startswith(island + "_")), None)
+        match = island and re.fullmatch(r"(tie|ff_\w+|\w+)_(\d+)", rest[len(island) + 1:])
+        if match:
+            spares[name] = (island, match.group(1), int(match.group(2)))
+        else:
+            strays.append(text)
+    return spares, strays
+
+
+def cell_box(layout, library, name):
+    master, x, y, orient = layout.components[name]
+    if x is None or master not in library.size:
+        return None
+    width, height = library.size[master]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x, y, x + round(width * layout.units), y + round(height * layout.units))
+
+
+def check_spare_count(report, layout, library, plan, spares, strays):
+    found = defaultdict(lambda: defaultdict(list))
+    for name, (island, kind, index) in spares.items():
+        found[island][kind].append((index, layout.components[name][0]))
+
+    problems = []
+    if strays:
+        problems.append(f"{len(strays)} cells named as spares of no planned island or kind, such as {strays[:3]}")
+    total = ties = 0
+    for island in plan.islands:
+        if island not in found:
+            problems.append(f"island {island} missing")
+            continue
+        wanted = plan.cells(island)
+        for kind in sorted(set(wanted) | set(found[island]) - {"tie"}):
+            master, count = wanted.get(kind, (None, 0))
+            cells = found[island].get(kind, [])
+            indices = sorted(index for index, _ in cells)
+            wrong = sorted({cell for _, cell in cells if cell != master})
+            if indices != list(range(count)):
+                problems.append(f"{island} has {len(cells)} {kind} of {count}")
+            if wrong and master:
+                problems.append(f"{island} {kind} on {wrong}, not {master}")
+        pins = sum(count * len(library.inputs[master]) for master, count in wanted.values())
+        needed = math.ceil(pins / plan.tie_fanout)
+        tie_cells = found[island].get("tie", [])
+        wrong = sorted({cell for _, cell in tie_cells if cell != plan.tie_cell})
+        if len(tie_cells) < needed or wrong:
+            problems.append(f"{island} has {len(tie_cells)} tie cells for {pins} inputs, at least {needed} "
+                            f"{plan.tie_cell} wanted" + (f", found {wrong}" if wrong else ""))
+        total += sum(len(cells) for kind, cells in found[island].items() if kind != "tie")
+        ties += len(tie_cells)
+    report.check("spare count", not problems, f"{len(plan.islands)} islands, {total} spares and {ties} tie cells "
+                 f"as planned" if not problems else "; ".join(problems))
+
+
+def check_spare_placement(report, layout, library, plan, spares):
+    unit = layout.units
+    reach = defaultdict(float)
+    problems = []
+    for name, (island, kind, index) in sorted(spares.items()):
+        box = cell_box(layout, library, name)
+        if box is None:
+            problems.append(f"{plain(name)} not placed")
+            continue
+        centre_x, centre_y = (round(value * unit) for value in plan.islands[island]["center"])
+        far = max(abs(box[0] - centre_x), abs(box[2] - centre_x), abs(box[1] - centre_y), abs(box[3] - centre_y)) / unit
+        reach[island] = max(reach[island], far)
+        if far > plan.radius:
+            problems.append(f"{plain(name)} {far:.2f} um from the center of {island}")
+    missing = [island for island in plan.islands if island not in reach]
+    if missing:
+        problems.insert(0, f"island missing: {', '.join(missing)}")
+    widest = max(reach.items(), key=lambda item: item[1], default=("", 0.0))
+    report.check("spare placement", not problems, f"every spare within {plan.radius} um of its island's center on "
+                 f"each axis, {widest[0]} reaches {widest[1]:.2f} um" if not problems
+                 else "; ".join(problems[:6]) + (f"; {len(problems) - 6} more" if len(problems) > 6 else ""))
+
+
+def check_spare_ties(report, layout, library, netlist, plan, spares):
+    problems = []
+    tied = 0
+    for name, (island, kind, index) in sorted(spares.items()):
+        if kind == "tie":
+            continue
+        for pin in sorted(library.inputs[layout.components[name][0]]):
+            net = netlist.pin_net[name].get(pin)
+            driver = netlist.driver.get(net) if net else None
+            if net is None:
+                problems.append(f"{plain(name)} {pin} floating")
+            elif driver is None or driver[0] not in spares or spares[driver[0]][1] != "tie":
+                problems.append(f"{plain(name)} {pin} on {plain(net)}, not on a tie cell")
+            elif spares[driver[0]][0] != island:
+                problems.append(f"{plain(name)} {pin} tied by {plain(driver[0])} of another island")
+            else:
+                tied += 1
+
+    ties = [name for name, entry in spares.items() if entry[1] == "tie"]
+    heaviest = 0
+    for name in sorted(ties):
+        net = netlist.output_net(name)
+        loads = netlist.loads.get(net, []) if net else []
+        heaviest = max(heaviest, len(loads))
+        if len(loads) > plan.tie_fanout:
+            problems.append(f"{plain(net)} has {len(loads)} loads, more than {plan.tie_fanout}")
+        strangers = [inst for inst, pin in loads if inst not in spares or spares[inst][0] != spares[name][0]]
+        if strangers:
+            problems.append(f"{plain(name)} ties {len(strangers)} pins outside its island, such as {plain(strangers[0])}")
+    if not spares:
+        problems.append("no spare cells in the layout")
+    report.check("spare ties", not problems, f"{tied} spare inputs tied low by {len(ties)} tie cells of their own "
+                 f"islands, at most {heaviest} on one" if not problems
+                 else "; ".join(problems[:6]) + (f"; {len(problems) - 6} more" if len(problems) > 6 else ""))
+
+
+def check_spare_outputs(report, layout, library, netlist, spares):
+    driving = []
+    outputs = 0
+    for name, (island, kind, index) in sorted(spares.items()):
+        if kind == "tie":
+            continue
+        for pin in sorted(library.outputs[layout.components[name][0]]):
+            outputs += 1
+            net = netlist.pin_net[name].get(pin)
+            if net and netlist.loads.get(net):
+                driving.append(f"{plain(name)} {pin} drives {plain(net)}")
+    if not spares:
+        driving.append("no spare cells in the layout")
+    report.check("spare outputs", not driving, f"{outputs} spare outputs left open" if not driving
+                 else "; ".join(driving[:6]) + (f"; {len(driving) - 6} more" if len(driving) > 6 else ""))
+
+
+def check_spare_distance(report, layout, library, netlist, plan, spares):
+    def centre(name):
+        box = cell_box(layout, library, name)
+        return None if box is None else ((box[0] + box[2]) / 2 / layout.units, (box[1] + box[3]) / 2 / layout.units)
+
+    registers = defaultdict(list)
+    unplaced = []
+    for name, entry in layout.components.items():
+        if entry[0] in library.sequential and entry[0] not in library.clock_gates and name not in spares:
+            point = centre(name)
+            if point is None:
+                unplaced.append(plain(name))
+                continue
+            registers[netlist.flop_domain(name)].append((name, point))
+    everyone = [register for members in registers.values() for register in members]
+
+    sites = defaultdict(list)
+    for name, (island, kind, index) in spares.items():
+        point = centre(name)
+        if point is not None:
+            sites[kind].append(point)
+
+    problems = []
+    if unplaced:
+        problems.append(f"{len(unplaced)} registers not placed, such as {unplaced[:3]}")
+    if registers.get(""):
+        problems.append(f"{len(registers[''])} registers on no traced clock, such as "
+                        f"{[plain(name) for name, _ in registers[''][:3]]}")
+    print(f"     {'kind':14s} {'spares':>6s} {'registers':>9s} {'largest um':>10s}  farthest register")
+    figures = {}
+    for kind in plan.distance_kinds():
+        clock = kind[3:] if kind.startswith("ff_") else None
+        members = registers.get(clock, []) if clock else everyone
+        points = sites.get(kind, [])
+        if not points or not members:
+            problems.append(f"no {kind} spare placed" if not points else f"no register on {clock}")
+            print(f"     {kind:14s} {len(points):6d} {len(members):9d} {'-':>10s}")
+            continue
+        largest, farthest = max((min(abs(x - site_x) + abs(y - site_y) for site_x, site_y in points), name)
+                                for name, (x, y) in members)
+        figures[kind] = largest
+        print(f"     {kind:14s} {len(points):6d} {len(members):9d} {largest:10.2f}  {plain(farthest)}")
+
+    bound = plan.bound
+    if not isinstance(bound, (int, float)) or isinstance(bound, bool):
+        problems.append(f"{plan.path} sets no distance_bound_um" if bound is None
+                        else f"distance_bound_um is {bound!r}, not a number")
+    else:
+        over = [f"{kind} {figure:.2f} um" for kind, figure in figures.items() if figure > bound]
+        if over:
+            problems.append(f"over the bound of {bound} um: {', '.join(over)}")
+    worst = max(figures.items(), key=lambda item: item[1], default=("", 0.0))
+    report.check("spare distance", not problems, f"every register within {worst[1]:.2f} um of a spare of each kind "
+                 f"(farthest {worst[0]}), bound {bound} um" if not problems else "; ".join(problems))
+
+
+def check_spares(report, layout, library, netlist, plan, spares, strays):
+    check_spare_count(report, layout, library, plan, spares, strays)
+    check_spare_placement(report, layout, library, plan, spares)
+    check_spare_ties(report, layout, library, netlist, plan, spares)
+    check_spare_outputs(report, layout, library, netlist, spares)
+    check_spare_distance(report, layout, library, netlist, plan, spares)
+
 
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed DEF to the floorplan and scan plan.")
@@ -542,7 +808,12 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--platform", required=True)
+    parser.add_argument("--spares", metavar="PLAN", help="spare-cell plan (flow/spares.toml) to hold the layout to")
+    parser.add_argument("--only-spares", action="store_true",
+                        help="run only the scan and spare checks, for a routed final layout")
     args = parser.parse_args()
+    if args.only_spares and not args.spares:
+        parser.error("--only-spares needs --spares")
 
     library = Library()
     lefs = sorted(glob.glob(os.path.join(args.platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
@@ -560,11 +831,24 @@ def main():
     layout = Layout(args.def_file)
     netlist = Netlist(layout, library)
     report = Report()
-    core, macros = check_outline(report, layout, library, settings, args.netlist)
-    check_macros(report, layout, library, settings, core, macros)
-    check_pins(report, layout)
-    check_layers(report, layout, settings)
-    check_scan(report, layout, library, netlist)
+    if not args.only_spares:
+        core, macros = check_outline(report, layout, library, settings, args.netlist)
+        check_macros(report, layout, library, settings, core, macros)
+        check_pins(report, layout)
+        check_layers(report, layout, settings)
+    if not args.spares:
+        check_scan(report, layout, library, netlist)
+    else:
+        try:
+            plan = SparePlan(args.spares)
+        except (OSError, ValueError, KeyError, TypeError, tomllib.TOMLDecodeError) as error:
+            report.check("spare plan", False, f"cannot read {args.spares}: {error}")
+            check_scan(report, layout, library, netlist)
+            print(f"floorplan check: {report.failures} failed")
+            return 1
+        spares, strays = find_spares(layout, plan)
+        check_scan(report, layout, library, netlist, spares)
+        check_spares(report, layout, library, netlist, plan, spares, strays)
     print(f"floorplan check: {report.failures} failed")
     return 1 if report.failures else 0
 
