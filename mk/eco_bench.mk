@@ -19,7 +19,7 @@ ECO_BENCH_RTL ?= $(ECO_RTL_FILES)
 ECO_BENCH_OUT ?= $(ECO_BENCH_DIR)
 ECO_BENCH_CASES = $(foreach ppm,$(ECO_BENCH_PPM),$(addprefix ppm$(ppm)/,$(ECO_BENCH_RUNS)))
 
-.PHONY: eco-bench-rates eco-bench-rates-bad eco-bench-bad eco-bench-summary
+.PHONY: eco-bench-rates eco-bench-rates-released eco-bench-rates-bad eco-bench-bad eco-bench-summary
 
 # $(call eco_bench,OUT,RTL FILES)
 define eco_bench
@@ -55,6 +55,26 @@ eco-bench-summary:
 	done; \
 	if [ $$failed -ne 0 ]; then echo "eco-bench-rates: $$failed of $$total runs failed, logs in $(ECO_BENCH_OUT)"; exit 1; fi; \
 	echo "eco-bench-rates: every one of $$total runs passed"
+
+# RELEASE 1.0 AT THE RATE LIMITS
+# The same sweep on the released RTL, with every run generated again with the
+# released count of 32 and read by the patched bench. With the 1.1 count the
+# released RTL fails test=lanes at both rates: there the case stalls the read
+# for a held marker after the loss of lock, and the released RTL, which drops
+# lock only at the end of the 32nd empty cycle, stalls for both and counts two
+# overflow events on each lane where the case expects one. Of the eleven runs
+# only lanes changes with the count. Every run must pass here.
+ECO_BENCH_RELEASED_DIR := $(ECO_DIR)/bench_rates_released
+ECO_RELEASED_LOSS_CYCLES := 32
+ECO_BENCH_RELEASED_RUNS ?= $(ECO_BENCH_RUNS)
+ECO_BENCH_RELEASED_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+eco-bench-rates-released: $(ECO_DESIGN) $(SIM_MACRO_DIR)/fakeram_256x64.v $(SIM_MACRO_DIR)/fakeram_256x128.v
+	@rtl="$(ECO_BENCH_RELEASED_RTL)"; [ -n "$$rtl" ] || { echo "eco-bench-rates-released: no RTL files in design.json"; exit 1; }; \
+	    $(MAKE) --no-print-directory eco-bench-rates ECO_BENCH_DIR=$(ECO_BENCH_RELEASED_DIR) \
+	        ECO_LOSS_CYCLES=$(ECO_RELEASED_LOSS_CYCLES) ECO_BENCH_RUNS="$(ECO_BENCH_RELEASED_RUNS)" ECO_BENCH_RTL="$$rtl" \
+	    || { echo "eco-bench-rates-released: the released RTL failed on cases with its own count"; exit 1; }; \
+	    echo "eco-bench-rates-released: the released RTL passed every run with its own count of $(ECO_RELEASED_LOSS_CYCLES)"
 
 # FAULTY INPUTS
 # The sweep on a copy of the ECO RTL that drops lock at the end of the 2nd

@@ -19,7 +19,7 @@ eco-handoff: eco-layout
 
 eco-checks: eco-src
 	$(MAKE) --no-print-directory -k check-clocks check-gray check-vt check-outline check-scan check-xcheck \
-	    check-latency check-model-arcs check-lef eco-bench-rates $(ECO_CHECK_VARS)
+	    check-latency check-model-arcs check-lef eco-bench-rates eco-bench-rates-released $(ECO_CHECK_VARS)
 
 eco-checks-after:
 	$(MAKE) --no-print-directory -k check-handoff-sdc check-handoff-sdc-bad $(ECO_CHECK_VARS)
