@@ -14,7 +14,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: ci test-model lint-rtl lint-rtl-bad signoff-ci eco-ci signoff-early equiv-ci model signoff clean
 
 # LANDING CHECKS
-ci: test-model lint-rtl lint-rtl-bad signoff-ci synth flow-placed equiv-ci signoff-early flow-check flow-check-bad flow-placed-bad checks-bad-ci check-xcheck check-latency unit-benches bench-bad eco-ci
+ci: test-model lint-rtl lint-rtl-bad signoff-ci synth flow-placed equiv-ci signoff-early flow-check flow-check-bad flow-placed-bad checks-bad-ci check-xcheck check-latency unit-benches bench-bad eco-ci spare-check-bad
 	@echo "ci: every landing check passed"
 
 test-model:
@@ -37,8 +37,8 @@ signoff-ci:
 	$(SIGNOFF) run $(CONFIG_SO) --only lock,design,bench,mutants,coverage --out $(SO_BUILD)/ci -j 4
 
 # The release 1.1 sources: the patched bench on its cases, mutants and coverage,
-# the rate sweep and the bench's and sweep's planted faults.
-eco-ci: eco-src eco-bench-rates eco-bench-rates-bad eco-bench-bad eco-pause-released
+# the rate sweeps of both RTLs and the bench's and sweep's planted faults.
+eco-ci: eco-src eco-bench-rates eco-bench-rates-released eco-bench-rates-bad eco-bench-bad eco-pause-released
 	$(SIGNOFF) run $(CONFIG_ECO) --only lock,design,bench,mutants,coverage --out $(SO_BUILD)/ci_eco -j 4
 
 # The placed netlist, with the scan chains stitched, for the equivalence check.
@@ -53,29 +53,33 @@ signoff-early: flow-placed
 
 # SIGN-OFF (outside CI)
 # Every result is rebuilt from the committed files: synthesis, the release 1.0
-# layout to GDS with its ECO stage and the hand-off views, then the release 1.1
-# functional ECO on that database with its own views. The project's checks and
-# their planted faults run on both layouts, and the two sign-off runs go side by
-# side with a fixed job count each. The hand-off SDC checks and the size tables
+# layout to GDS with its ECO stage and the hand-off views, the release 1.1
+# functional ECO on that database, and the release 1.2 spare cells on the 1.1
+# database, each with its own views. The project's checks and their planted
+# faults run on all three layouts, and the three sign-off runs go side by side
+# with a fixed job count each. The hand-off SDC checks and the size tables
 # compare with the sign-off runs' figures, so they come after them.
 # Only the lines that start sub-makes carry $(MAKE), so that make -n signoff
 # runs no sign-off.
-CONFIG_ECO := signoff/rha_eco.toml
-SO_JOBS    ?= 4
-SO_STATUS  := $(SO_BUILD)/status
+CONFIG_ECO   := signoff/rha_eco.toml
+CONFIG_SPARE := signoff/rha_spare.toml
+SO_JOBS      ?= 4
+SO_STATUS    := $(SO_BUILD)/status
 
-signoff: synth flow-final flow-handoff eco-layout-all eco-handoff
+signoff: synth flow-final flow-handoff eco-layout-all eco-handoff spare-layout-all spare-handoff
 	@rm -rf $(SO_STATUS) && mkdir -p $(SO_STATUS)
-	$(MAKE) -k checks checks-bad flow-route-bad eco-checks eco-checks-bad-all || { mkdir -p $(SO_STATUS); echo checks > $(SO_STATUS)/failed; }
+	$(MAKE) -k checks checks-bad flow-route-bad eco-checks eco-checks-bad-all spare-checks spare-checks-bad-all \
+	    || { mkdir -p $(SO_STATUS); echo checks > $(SO_STATUS)/failed; }
 	status=0; \
 	    $(SIGNOFF) run $(CONFIG_SO) --out $(SO_BUILD)/rha -j $(SO_JOBS) $(SIGNOFF_FLAGS) > $(SO_BUILD)/rha.log 2>&1 & release=$$!; \
 	    $(SIGNOFF) run $(CONFIG_ECO) --out $(SO_BUILD)/rha_eco -j $(SO_JOBS) $(SIGNOFF_FLAGS) > $(SO_BUILD)/rha_eco.log 2>&1 & eco=$$!; \
-	    wait $$release || status=1; wait $$eco || status=1; \
-	    tail -n 45 $(SO_BUILD)/rha.log $(SO_BUILD)/rha_eco.log; \
+	    $(SIGNOFF) run $(CONFIG_SPARE) --out $(SO_BUILD)/rha_spare -j $(SO_JOBS) $(SIGNOFF_FLAGS) > $(SO_BUILD)/rha_spare.log 2>&1 & spare=$$!; \
+	    wait $$release || status=1; wait $$eco || status=1; wait $$spare || status=1; \
+	    tail -n 45 $(SO_BUILD)/rha.log $(SO_BUILD)/rha_eco.log $(SO_BUILD)/rha_spare.log; \
 	    [ $$status -eq 0 ] || echo signoff >> $(SO_STATUS)/failed
-	$(MAKE) -k checks-after eco-checks-after || { mkdir -p $(SO_STATUS); echo checks-after >> $(SO_STATUS)/failed; }
+	$(MAKE) -k checks-after eco-checks-after spare-checks-after || { mkdir -p $(SO_STATUS); echo checks-after >> $(SO_STATUS)/failed; }
 	@if [ -f $(SO_STATUS)/failed ]; then echo "make signoff: failed in $$(tr '\n' ' ' < $(SO_STATUS)/failed)"; exit 1; fi
-	@echo "make signoff: both releases signed off and every project check passed"
+	@echo "make signoff: the three releases signed off and every project check passed"
 
 # PROTOCOL MODELS (outside CI)
 model:
@@ -194,7 +198,8 @@ DOC_RUN ?= $(error name the run that built the layout: make doc-tables DOC_RUN=N
 .PHONY: size-tables doc-tables
 size-tables: synth-units
 	@mkdir -p $(CHECKS_DIR)
-	$(PYTHON) scripts/size_table.py --figures $(SO_BUILD)/rha/report.json > $(CHECKS_DIR)/size_tables.rst
+	$(PYTHON) scripts/size_table.py --figures $(SO_BUILD)/rha/report.json \
+	    --spares $(SPARE_LAYOUT)/rha.def --spare-figures $(SO_BUILD)/rha_spare/report.json > $(CHECKS_DIR)/size_tables.rst
 	@cat $(CHECKS_DIR)/size_tables.rst
 
 doc-tables: size-tables
