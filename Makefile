@@ -138,7 +138,7 @@ check-scan: $(SIM_NETLIST_MODELS) $(SIM_MACRO_DIR)/fakeram_256x64.v $(SIM_MACRO_
 	@mkdir -p $(SCAN_DIR)
 	LAYOUT=$(CHECK_DEF) NETLIST=$(SCAN_NETLIST) $(OPENROAD) -no_init -no_splash -exit scripts/scan_netlist.tcl \
 	    > $(SCAN_DIR)/netlist.log 2>&1 || { tail -n 5 $(SCAN_DIR)/netlist.log; exit 1; }
-	$(PYTHON) scripts/scan_shift.py $(SCAN_NETLIST) $(SCAN_DIR)/rha_scan_chains.svh
+	$(PYTHON) scripts/scan_shift.py $(SCAN_NETLIST) $(SCAN_DIR)/rha_scan_chains.svh $(if $(SCAN_SPARES),--spare-prefix $(SCAN_SPARES))
 	$(call SIM_NETLIST_RUN,rha_scan_tb,$(SCAN_NETLIST) tests/scan/rha_scan_tb.sv,+incdir+$(SCAN_DIR)) \
 	    > $(SCAN_DIR)/sim.log 2>&1; status=$$?; grep -v '^warning' $(SCAN_DIR)/sim.log | tail -n 15; \
 	    [ $$status -eq 0 ] && grep -q '^SCAN PASS' $(SCAN_DIR)/sim.log

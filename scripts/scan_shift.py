@@ -151,6 +151,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("include", help="SystemVerilog include file to write for the shift testbench")
     parser.add_argument("--top", default="rha")
+    parser.add_argument("--spare-prefix", help="scan flops with this name prefix are spares and must be on no chain")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms", "asap7"))
     args = parser.parse_args()
@@ -180,7 +181,13 @@ def main():
         inverts.append(inversions % 2)
         polarity = "inverted" if inversions % 2 else "true"
         print(f"{chain:5d} {len(flops):6d} {inversions:10d} {polarity:>9s}  {flops[0]} ... {flops[-1]}")
-    loose = sorted(name for name, master in netlist.masters.items() if SCAN_FLOP.match(master) and name not in on_chain)
+    spare = (lambda name: name.startswith(args.spare_prefix)) if args.spare_prefix else (lambda name: False)
+    chained_spares = sorted(name for name in on_chain if spare(name))
+    if chained_spares:
+        print(f"FAIL {len(chained_spares)} spare flops on a chain, such as {chained_spares[:3]}")
+        failures += 1
+    loose = sorted(name for name, master in netlist.masters.items()
+                   if SCAN_FLOP.match(master) and name not in on_chain and not spare(name))
     if loose and not failures:
         print(f"FAIL {len(loose)} scan flops on no chain, such as {loose[:3]}")
         failures += 1
