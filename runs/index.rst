@@ -20,6 +20,7 @@ Run  Date        Stage reached      WNS       TNS    Hold WNS  Overflow  DRC    
 011  2026-12-26  ECO, sign-off      +109.9    0      +3.3      0         0      7,777        1.1 ECO, SIGNOFF PASS
 012  2026-12-26  GDS, sign-off      +109.9    0      +3.3      0         0      7,777        clean clone, 1.0 and 1.1
 013  2026-12-26  release            +109.9    0      +3.3      0         0      7,777        1.1 --release, PASS
+014  2026-12-26  ECO, sign-off      +109.7    0      +3.3      0         0      7,842        1.2 spares, SIGNOFF PASS
 ===  ==========  =================  ========  =====  ========  ========  =====  ===========  ===========================
 
 - 001: first synthesis and the buffer depth.
@@ -36,3 +37,5 @@ Run  Date        Stage reached      WNS       TNS    Hold WNS  Overflow  DRC    
 - 012: make signoff from a clean clone signs off release 1.0 and the 1.1 ECO
   side by side, recorded.
 - 013: the release run of 1.1 on run 012's build.
+- 014: the release 1.2 spare cells on the 1.1 database and their first
+  sign-off; the cause of the 1.0 RTL's two misses in the 1.1 rate sweep.

@@ -29,3 +29,18 @@ rha_eco,setup_slack_ns,0.109924
 rha_eco,synth_cells,34186
 rha_eco,timed_endpoints,60554
 rha_eco,wire_length_um,330213
+rha_spare,bench_fail_latency_core_cycles,15
+rha_spare,bench_records_per_us,531
+rha_spare,cell_area_um2,7841.53
+rha_spare,core_area_um2,23072.3
+rha_spare,die_area_um2,28934
+rha_spare,excepted_endpoints,456
+rha_spare,exceptions,16
+rha_spare,hold_slack_ns,0.003336
+rha_spare,max_delays_ns,0.5
+rha_spare,period_ns,0.941
+rha_spare,power_mw,68.6658
+rha_spare,setup_slack_ns,0.109698
+rha_spare,synth_cells,34186
+rha_spare,timed_endpoints,60554
+rha_spare,wire_length_um,330538
