@@ -10,19 +10,19 @@ clocks. It takes one clk_core and its set of resets, lanes and scan pins.
 The ports, records and registers are specified in Mannheim-RHA interface, and
 the design behind them in Mannheim-RHA specification.
 
-This is release 1.1, a functional ECO of release 1.0. Its figures come from
-run 012, the ``make signoff`` from a clean clone that rebuilt release 1.0,
-built the ECO on its routed database and signed off both (SIGNOFF PASS), and
-run 013 passed sign-off's release bars on the ECO. Figures that the ECO did
-not change are those of run 009, the release 1.0 sign-off, and are marked so;
-the clock, Gray-bus, port and power checks on the ECO layout give them within
-0.1 ps and 0.01 mW.
-The worst setup slack is +109.9 ps at SS and the worst hold slack +3.3 ps at
-FF, over both modes.
+This is release 1.2: release 1.1 with spare cells for metal-only fixes. Its
+figures come from run 015, the ``make signoff`` from a clean clone that
+rebuilt releases 1.0 and 1.1, added the spares to the 1.1 routed database and
+signed off all three (SIGNOFF PASS), and run 016 passed sign-off's release
+bars on the spare layout. Figures that neither ECO changed are those of run
+009, the release 1.0 sign-off, and are marked so. The clock and Gray-bus
+checks on the release 1.2 layout give them within 0.3 ps, and its power
+within 0.01 mW. The worst setup slack is +109.7 ps at SS and the worst hold
+slack +3.3 ps at FF, over both modes.
 
-The block has 37,855 placed cells against the requirements' estimate of
-about 51,000, with the elastic buffers at their largest allowed depth and no
-logic added or cut (Mannheim-RHA specification, Size). The known weaknesses
+The block has 37,855 placed cells of its function, and 554 spare cells
+beside them, against the requirements' estimate of about 51,000, with the
+elastic buffers at their largest allowed depth and no logic added or cut (Mannheim-RHA specification, Size). The known weaknesses
 are listed at the end of these notes.
 
 Changes in release 1.2
@@ -554,10 +554,12 @@ Hand-off views
 --------------
 
 ``make signoff`` builds the views below from a clean checkout, those of
-release 1.1 from the ECO database into ``build/handoff_eco/`` (``make
-eco-handoff``) and those of release 1.0 into ``build/handoff/`` (``make
-flow-handoff``), after the layouts and before the sign-off runs. The chip
-takes release 1.1's. They need none of this repository's tools to be read.
+release 1.2 from the spare database into ``build/handoff_spare/`` (``make
+spare-handoff``), those of release 1.1 from the ECO database into
+``build/handoff_eco/`` (``make eco-handoff``) and those of release 1.0 into
+``build/handoff/`` (``make flow-handoff``), after the layouts and before the
+sign-off runs. The chip takes release 1.2's. They need none of this
+repository's tools to be read.
 
 ===================  ================================================  ==========================
 View                 Contents                                          Files
@@ -602,15 +604,15 @@ its worst slack against sign-off's in the same mode and corner. The limit is
 =====  ======  ==================  ==================  =================  =================
 Mode   Corner  Setup, hand-off ps  Setup, sign-off ps  Hold, hand-off ps  Hold, sign-off ps
 =====  ======  ==================  ==================  =================  =================
-func   SS      +105.0              +109.9              +17.2              +17.2
+func   SS      +104.7              +109.7              +17.2              +17.2
 func   FF      +313.2              +317.3              +5.0               +3.3
 shift  SS      +243.7              +248.0              +6.5               +9.1
 shift  FF      +363.6              +365.0              +5.0               +3.3
 =====  ======  ==================  ==================  =================  =================
 
-The table is release 1.1's (run 012). The mean clock arrivals in the header
+The table is release 1.2's (run 015). The mean clock arrivals in the header
 lie within 6.4 ps of sign-off's. The read-back uses the flow's extraction and
-sign-off extracts its own, which accounts for the 4.9 ps at func SS on the
+sign-off extracts its own, which accounts for the 5.0 ps at func SS on the
 same path (9.9 ps on release 1.0).
 
 The shift SDC leaves ``scan_en`` free. The ASAP7 clock gate has a second
@@ -652,7 +654,8 @@ disabled, and it is still 3.8 to 4.6 ps on the next-worst endpoint once the
 OA331x1 is disabled. OCV derate, clock latency and pessimism removal are ruled
 out, since hold agrees within 0.1 ps. Its cause is not known. The table gives
 the functional model at SS of release 1.1, written from the ECO database
-(run 012). Release 1.0's model gives the same figures within 0.05 ps.
+(run 012). Release 1.0's model gives the same figures within 0.05 ps, and
+release 1.2's within 0.11 ps (run 015), with the same gaps.
 
 ======================  ==============  ========  =========  ========  ======
 Arc                     Ports           Clock     Model ps   Flat ps   Gap ps

@@ -1,6 +1,56 @@
 Mannheim-RHA releases
 =====================
 
+Release 1.2
+-----------
+
+Release 1.2 is the ``rha`` block at commit d7dbe52: release 1.1 with 13
+islands of spare cells added to its routed layout, so that a fix found after
+tape-out can be made in the metal layers only (Mannheim-RHA specification,
+Spare cells). The function, RTL and bench are release 1.1's. The islands hold
+416 gates, 60 flip-flops and 78 tie cells, placed in free sites with every
+released cell locked, with their inputs tied low and their outputs open.
+
+``make signoff`` in a clean clone of that commit, with an empty ``build/`` and
+an empty HOME, rebuilt releases 1.0 and 1.1, whose DEFs are byte-identical to
+those of runs 009 and 011, built the spares on the 1.1 database, signed off
+all three configurations side by side at 4 jobs each, and ran the project's
+checks on the three layouts (run 015)::
+
+    make signoff exit 0 wall 5102 s start 2026-12-26T08:00:38Z end 2026-12-26T09:25:40Z
+    SIGNOFF PASS rha: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS rha_eco: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS rha_spare: 30 passed; not applicable: antenna, levels, faults, record
+
+``signoff run signoff/rha_spare.toml --release`` on the same build gave
+(run 016)::
+
+    signoff --release exit 0 wall 1434 s start 2026-12-26T09:26:19Z end 2026-12-26T09:50:13Z
+    SIGNOFF PASS rha_spare: 31 passed; not applicable: antenna, levels, faults
+
+No released cell moved, was resized or was removed. 554 cells were added and
+110 nets rerouted, against goals of 554 and 264 set from the plan. Ports,
+pins, outline, clock trees, placement and logic are frozen against release
+1.1, with the 60 spare flip-flops excepted by name, and the LEF abstract equals
+release 1.1's. The worst setup slack is +109.7 ps (0.2 ps below release 1.1)
+and the worst hold slack +3.3 ps, unchanged. From any register the nearest
+spare of each kind is at most 51.7 um away.
+
+``make signoff`` writes release 1.2's hand-off views into
+``build/handoff_spare/``, the same set as release 1.0's below. Mannheim-RHA
+integration notes give the islands with their sites and kinds for whoever
+makes the next fix.
+
+Nothing is open. ``signoff/pending`` holds no row. Known weaknesses are those
+of release 1.1, and the distance figure for the spares ignores the SRAMs as
+obstacles.
+
+The two ``lanes`` runs that release 1.0's RTL fails in the 1.1 rate sweep
+come from the sweep's expectations, which are generated with the 1.1 count.
+On cases generated with its own count, release 1.0 passes all 22 runs at
++300 and -300 ppm with 8 words of skew (run 014,
+``make eco-bench-rates-released``), so that is no weakness of release 1.0.
+
 Release 1.1
 -----------
 

@@ -21,6 +21,8 @@ Run  Date        Stage reached      WNS       TNS    Hold WNS  Overflow  DRC    
 012  2026-12-26  GDS, sign-off      +109.9    0      +3.3      0         0      7,777        clean clone, 1.0 and 1.1
 013  2026-12-26  release            +109.9    0      +3.3      0         0      7,777        1.1 --release, PASS
 014  2026-12-26  ECO, sign-off      +109.7    0      +3.3      0         0      7,842        1.2 spares, SIGNOFF PASS
+015  2026-12-26  GDS, sign-off      +109.7    0      +3.3      0         0      7,842        clean clone, 1.0, 1.1, 1.2
+016  2026-12-26  release            +109.7    0      +3.3      0         0      7,842        1.2 --release, PASS
 ===  ==========  =================  ========  =====  ========  ========  =====  ===========  ===========================
 
 - 001: first synthesis and the buffer depth.
@@ -39,3 +41,6 @@ Run  Date        Stage reached      WNS       TNS    Hold WNS  Overflow  DRC    
 - 013: the release run of 1.1 on run 012's build.
 - 014: the release 1.2 spare cells on the 1.1 database and their first
   sign-off; the cause of the 1.0 RTL's two misses in the 1.1 rate sweep.
+- 015: make signoff from a clean clone signs off releases 1.0, 1.1 and 1.2
+  side by side, recorded.
+- 016: the release run of 1.2 on run 015's build.

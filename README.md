@@ -14,51 +14,59 @@ The block is one flat level, `rha`, on ASAP7 at 1.0625 GHz (clk_core 0.941 ns).
 with the south edge with their pins facing the bank channels, the queue at the
 east end, the lanes in the north band under their pins.*
 
-**Status: release 1.1 (a functional ECO of release 1.0) at commit 3856991.**
-Release 1.1 drops lock at the end of the 3rd core cycle in which one lane's
-skid slice is empty while another's holds a word, where release 1.0 waited 32
-cycles and let a short stop of a recovered clock misassemble records until
-the next marker group. The change is a patch in `eco/` against the released
-RTL, bench and design description, and the layout is an ECO on the released
-routed database: 34 cells added, 12 removed, none moved, 109 nets rerouted,
-with ports, pins, outline, clock trees and placement frozen. `make signoff`
-from a clean clone of 3856991 rebuilt release 1.0 and signed it off with
-`signoff/rha.toml`, built the ECO and signed it off with
-`signoff/rha_eco.toml`, side by side, and ran the project's checks on both
-layouts (run 012). `signoff run signoff/rha_eco.toml --release` on that build
-gave SIGNOFF PASS (run 013). Nothing is open. The release note is
-`doc/release.rst`.
+**Status: release 1.2 (spare cells on release 1.1) at commit d7dbe52.**
+Release 1.2 adds 13 islands of spare cells to the release 1.1 layout, so that
+a fix found after tape-out can be made in the metal layers only: 416 gates,
+60 flip-flops and 78 tie cells, placed in free sites with every released cell
+locked, inputs tied low, outputs open (specification, Spare cells). The
+function is release 1.1's. No cell moved, was resized or was removed, and
+110 nets were rerouted. `make signoff` from a clean clone of d7dbe52 rebuilt
+releases 1.0 and 1.1 with their DEFs unchanged, built the spares on the 1.1
+database, signed off all three configurations side by side
+(`signoff/rha.toml`, `signoff/rha_eco.toml`, `signoff/rha_spare.toml`) and
+ran the project's checks on the three layouts (run 015).
+`signoff run signoff/rha_spare.toml --release` on that build gave SIGNOFF
+PASS (run 016). Nothing is open. The release note is `doc/release.rst`.
 
-Release 1.0 (commit 8ceb05e, runs 009 and 010) still rebuilds from
-`make signoff` with its DEF unchanged, and stays signed off.
+![Spare islands](doc/img/rha_spare.png)
+
+*Release 1.2: the 13 spare islands highlighted, with wiring and fill hidden.
+A close view of the aligner's island with its tie nets is
+`doc/img/rha_spare_close.png`.*
+
+Releases 1.0 (commit 8ceb05e, runs 009 and 010) and 1.1 (commit 3856991,
+runs 012 and 013) still rebuild from `make signoff` with their DEFs
+unchanged, and stay signed off.
 
 ## Targets
 
 All timing at SS 0.63 V 100 C with 5% OCV, hold also at FF, with extracted
-parasitics. Figures are release 1.1's from run 012 on commit 3856991 unless
-the row names another run; release 1.0's are in runs 009 and 010. The runs
-are in `runs/`.
+parasitics. Figures are release 1.2's from run 015 on commit d7dbe52 unless
+the row names another run; release 1.1's are in runs 012 and 013, release
+1.0's in runs 009 and 010. The runs are in `runs/`.
 
-| Target | Requirement | Measured (release 1.1) | Run |
+| Target | Requirement | Measured (release 1.2) | Run |
 |---|---|---|---|
-| clk_core setup, both modes | 0.941 ns with 28 ps uncertainty | +109.9 ps worst (func SS; 1.0: +117.7), +248.0 ps (shift SS) | 012 |
-| hold, both modes | 10 ps uncertainty | +3.3 ps worst (FF, both modes), bank 5's SRAM write data unchanged by the ECO | 012 |
-| throughput | 531 M records/s | 531 records/us (test=workload at +300 ppm) | 012 |
-| fail-capture latency | at most 14 core cycles from the core-side read of the aligned lanes | 11 core cycles (`make check-latency`, test=rows); 15 from the pins | 012 |
-| loss of lock on a stopped recovered clock | promptly, with no false loss at +/-300 ppm, 8 words of skew | end of the 3rd empty cycle (derived in the specification, Alignment and lock); test=pause passes (fails on 1.0); 22 released runs at +/-300 ppm with 8 words of skew pass | 012 |
-| clock skew, every domain | 80 ps | 65.4 ps worst (clk_core and scan_clk, SS) | 012 |
-| insertion delay, every clock | at most 350 ps | 293.7 ps worst (scan_clk, shift, SS) | 012 |
-| Gray bus spread / delay | under 200 ps / 500 ps | 69.1 ps / 230.5 ps worst | 012 |
-| lane input window | valid 0.1 to 0.8 ns after rxclk | +939 ps setup, +17.2 ps hold (SS), met in sign-off | 007; 1.1 keeps the input cells and wires |
-| result port | 470 ps output delay, 400 ps ready input delay | +210 ps output, ready setup met in sign-off | 012 |
-| SLVT share | at most 32% | 5.39% | 012 |
-| outline | 4:1 strip at 54% start, frozen | 340.200 x 85.050 um, unchanged (frozen check); die goal 28,933 to 28,935 um2 met | 012 |
-| edges | lanes north in order, result south, control west | pins and pin order frozen, 0 changes | 012 |
-| routing layers | M1 to M7 | M2 to M7 used, 0 DRC and router violations | 012 |
-| static IR drop | at most 3% per rail | 0.74% (5.2 mV), fed at the chip's drop points | 012 |
-| size | about 51,000 placed cells (an estimate) | 37,855 placed (37,833 in 1.0), 34,186 synthesized from the patched RTL; `EB_DEPTH` 48 is the largest allowed and nothing was added (specification, Size) | 012 |
-| ECO size | goals set from the patch | 34 added (at most 55), 12 removed (at most 62), 109 nets rerouted (at most 166) | 012 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC per mode | built from the ECO database; abstract equal to 1.0's; SDC read-back within 6.4 ps of sign-off with 0 unconstrained endpoints in both modes at SS and FF; model arcs within 1 ps except one safe-side gap | 012 |
+| clk_core setup, both modes | 0.941 ns with 28 ps uncertainty | +109.7 ps worst (func SS; 1.1: +109.9, 1.0: +117.7), +248.0 ps (shift SS) | 015 |
+| hold, both modes | 10 ps uncertainty | +3.3 ps worst (FF, both modes), bank 5's SRAM write data, unchanged since 1.0 | 015 |
+| throughput | 531 M records/s | 531 records/us (test=workload at +300 ppm) | 015 |
+| fail-capture latency | at most 14 core cycles from the core-side read of the aligned lanes | 11 core cycles (`make check-latency`, test=rows); 15 from the pins | 015 |
+| loss of lock on a stopped recovered clock | promptly, with no false loss at +/-300 ppm, 8 words of skew | end of the 3rd empty cycle (derived in the specification, Alignment and lock); test=pause passes (fails on 1.0); 22 released runs at +/-300 ppm with 8 words of skew pass | 015 |
+| clock skew, every domain | 80 ps | 65.4 ps worst (clk_core and scan_clk, SS) | 015 |
+| insertion delay, every clock | at most 350 ps | 293.7 ps worst (scan_clk, shift, SS) | 015 |
+| Gray bus spread / delay | under 200 ps / 500 ps | 69.1 ps / 230.5 ps worst | 015 |
+| lane input window | valid 0.1 to 0.8 ns after rxclk | +939 ps setup, +17.2 ps hold (SS), met in sign-off | 007; 1.1 and 1.2 keep the input cells and wires |
+| result port | 470 ps output delay, 400 ps ready input delay | +210 ps output, ready setup met in sign-off | 015 |
+| SLVT share | at most 32% | 5.32% (the spares are RVT) | 015 |
+| outline | 4:1 strip at 54% start, frozen | 340.200 x 85.050 um, unchanged (frozen check); die goal 28,933 to 28,935 um2 met | 015 |
+| edges | lanes north in order, result south, control west | pins and pin order frozen, 0 changes | 015 |
+| routing layers | M1 to M7 | M2 to M7 used, 0 DRC and router violations | 015 |
+| static IR drop | at most 3% per rail | 0.74% (5.2 mV), fed at the chip's drop points, spares' leakage included | 015 |
+| size | about 51,000 placed cells (an estimate) | 37,855 placed (37,833 in 1.0), 34,186 synthesized from the patched RTL, spares not counted; `EB_DEPTH` 48 is the largest allowed and nothing was added (specification, Size) | 015 |
+| ECO size, 1.1 | goals set from the patch | 34 added (at most 55), 12 removed (at most 62), 109 nets rerouted (at most 166) | 012 |
+| spare cells, 1.2 | about 1% to 2% of the placed cells, every unit's region, metal-only use | 554 cells (416 gates, 60 flip-flops, 78 ties) in 13 islands, 1.46% of the count, 0.83% of the cell area; every register within 51.7 um of a spare of each kind (bound 55 um) | 015 |
+| spare stage size | goals set from the plan | 554 added (at most 554), 0 removed, moved or resized, 110 nets rerouted (at most 264) | 015 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC per mode | built from the spare database; abstract equal to 1.1's (and 1.0's); SDC read-back within 6.4 ps of sign-off with 0 unconstrained endpoints in both modes at SS and FF; model arcs within 1 ps except one safe-side gap | 015 |
 
 The per-lane Gray bus table, the clock insertion per clock and corner, the pin
 table, the feed points and what changed for the integrator are in
@@ -71,8 +79,9 @@ bank pipeline and the alignment protocol, the reference model and the
 self-checking testbench (release 1.1: 12 runs, mutants 30 of 30 and 20 of 20,
 coverage 100%, and a rate sweep of 22 runs), synthesis and the placed netlist
 proved equal to the RTL, the layout to GDS with its ECO stage, release 1.0,
-the release 1.1 ECO with its own sign-off configuration, the hand-off views of
-both releases with their checks, and the project's checks on both layouts.
+the release 1.1 ECO with its own sign-off configuration, the release 1.2
+spare cells with theirs, the hand-off views of the three releases with their
+checks, and the project's checks on the three layouts.
 
 Open: nothing. `signoff/pending` holds no row.
 
@@ -95,7 +104,10 @@ Known weaknesses, stated in the specification and the integration notes:
   timing, on the safe side; about 12 ps come from the router's timer and 5.5
   to 6.9 ps from its model writer, for a reason not found;
 - the ECO costs 7.7 ps of setup at func SS, on a net that a new gate loads
-  across the aligner (run 011).
+  across the aligner (run 011);
+- the spares' distance figure (at most 51.7 um from any register to a spare
+  of each kind) ignores the SRAMs as obstacles, and no fix has yet been made
+  with a spare.
 
 ## Build and test
 
@@ -109,17 +121,23 @@ synthesis, the flow through legal placement, the floorplan and scan checks
 with their planted faults, the equivalence check of the placed netlist against
 the RTL, `signoff run --early` on the placed DEF, the project checks that need
 no clock tree with their planted faults, the four-state run, the latency
-check, the unit benches, and the release 1.1 sources (`make eco-ci`: the
-patched bench, mutants and coverage, the rate sweep and their planted faults).
+check, the unit benches, the release 1.1 sources (`make eco-ci`: the
+patched bench, mutants and coverage, the rate sweeps of the 1.1 and 1.0 RTL
+and their planted faults), and the spare check's planted faults
+(`make spare-check-bad`). The spare check itself needs the routed layout,
+so it runs in `make signoff`.
 
 `make signoff` rebuilds every result from a clean checkout: synthesis, the
 release 1.0 layout to GDS with its ECO stage and its hand-off views under
 `build/handoff/`, the patched sources of release 1.1 (`make eco-src`), their
 synthesis and the functional ECO on the released database (`make eco-layout`)
-with its views under `build/handoff_eco/`, the project's checks and their
-planted faults on both layouts, then `signoff run signoff/rha.toml` and
-`signoff run signoff/rha_eco.toml` side by side at 4 jobs each, then the
-read-back of each hand-off SDC against its sign-off and the size tables.
+with its views under `build/handoff_eco/`, the release 1.2 spare cells on the
+1.1 database (`make spare-layout`) with its views under
+`build/handoff_spare/`, the project's checks and their planted faults on the
+three layouts, then `signoff run` on `signoff/rha.toml`,
+`signoff/rha_eco.toml` and `signoff/rha_spare.toml` side by side at 4 jobs
+each, then the read-back of each hand-off SDC against its sign-off and the
+size tables.
 `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make model`
 runs the two Murphi models (outside CI).
 
@@ -139,8 +157,8 @@ never committed.
 | `tb/`, `tests/` | testbench (frozen at release 1.0), latency monitor, cases of each release, unit benches, check inputs |
 | `model/` | Python reference model, case generator, Murphi models |
 | `constraints/` | SDC for the functional and scan shift modes |
-| `flow/` | floorplan, pins, power grid, scan, placement, clock trees, routing, ECO stages, hand-off views |
-| `mk/` | make rules of the hand-off checks, the latency check and the release 1.1 ECO |
+| `flow/` | floorplan, pins, power grid, scan, placement, clock trees, routing, ECO stages, the spare plan (`spares.toml`) and stage, hand-off views |
+| `mk/` | make rules of the hand-off checks, the latency check, the release 1.1 ECO and the release 1.2 spares |
 | `scripts/` | the project's own checks and table generators |
 | `signoff/` | sign-off configuration, locked limits, feed points, open items, model gap allowance |
 | `doc/` | specification, interface, review table, models, integration notes, release note |
