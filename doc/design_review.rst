@@ -5,7 +5,9 @@ Before design work the plan was reviewed by engineers who had no part in it
 and who had only the requirements and the plan. They worked concrete cases
 through it and reported the faults that they could show. Rows R1 to R12 come
 from that review. Rows S1 to S3 come from a second review of the changed
-plan, and each of them held for it. Every fix is now part of Mannheim-RHA
+plan, and each of them held for it. Row C1 lists the cases that the release
+1.3 change (the queue occupancy in status records) must get right, written
+down with its definition before the RTL patch. Every fix is now part of Mannheim-RHA
 specification, and the last column names the testbench run or layout report
 that shows it.
 
@@ -172,3 +174,17 @@ that shows it.
      - test=lanes (a recovered clock paused for 100 words without a
        reset); test=pause in release 1.1 (a two-word and a one-word stop),
        which fails on release 1.0
+   * - C1
+     - A status record is built in a cycle with a queue write, with a queue
+       read, with a FIFO push beside a queue write, with the queue full, or
+       is itself dropped. The queue has one port, so a write and a read never
+       meet in one cycle.
+     - minor
+     - The field is the queue count register in the build cycle, before that
+       cycle's write or read. A write in the build cycle is counted by the
+       next record, a read is still counted, the FIFO and the skid buffer are
+       left out, a full queue reads 256, and a dropped status record's
+       occupancy is lost while the next status record counts the drop.
+     - collector unit bench (``make metal-unit``, each case counted);
+       test=saturate and test=drops of the release 1.3 bench, which fail on
+       release 1.2's RTL and final netlist

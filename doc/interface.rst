@@ -198,7 +198,8 @@ Bits       Field
 63:56      overflow events of lane 3
 71:64      lock losses
 87:72      records dropped
-127:88     zero
+96:88      correlation queue occupancy (release 1.3; zero before)
+127:97     zero
 =========  =========================================================
 
 The status counters saturate at their largest value and are cleared only by
@@ -208,6 +209,12 @@ correlation queue and the FIFO ahead of it full. A status record takes its
 figures when it is built, 7 core cycles after the core accepts the packet
 (cycle 10 of the count in Throughput and latency). They include every event
 counted up to that cycle, every earlier drop and not its own.
+
+The queue occupancy is the number of records in the correlation queue in the
+build cycle, 0 to 256, before that cycle's queue write or read. It leaves out
+the FIFO ahead of the queue and the output skid buffer, which hold up to six
+more records. A status record that takes the empty queue's bypass reads 0. A
+dropped status record never reaches the port, and its occupancy is lost.
 
 Ordering
 --------

@@ -518,6 +518,54 @@ The ``res_`` registers sit by their pins, drive them directly and are clocked
 close to the mean clock arrival, because the port budgets count from that
 mean.
 
+Queue occupancy in status records
+---------------------------------
+
+From release 1.3 a status record carries the correlation queue's occupancy in
+bits 96:88, so that software sees how close the port is to dropping before a
+drop happens. The field is the collector's queue count register as it stands
+in the cycle in which the status record is built. That register already exists
+for the full and empty tests, so the field needs no adder and no new register.
+The size (Size) and the latency (Pipeline and latency) are unchanged.
+
+- It counts records written into the queue and not yet read from it, 0 to 256.
+- It is taken before that cycle's queue write or read. A record that the FIFO
+  writes into the queue in the build cycle is not counted, and a record that
+  the queue reads in the build cycle still is.
+- The FIFO ahead of the queue, a read in flight and the output skid buffer are
+  not counted. Up to six records can wait there: four in the FIFO and two in
+  the skid buffer and the read in flight together.
+- A status record that is itself dropped never reaches the port. Its
+  occupancy is lost and the next status record counts the drop.
+- A status record that takes the empty-queue bypass reads 0.
+
+The queue has one port, so a write and a read never meet in one cycle. The
+cycle-level rules below fix the field exactly. In each core cycle, with r the
+record built in that cycle, n_f the FIFO count (0 to 4), n_q the queue count,
+p a queue read issued in the previous cycle, o and s the skid buffer's output
+and second entry, and w the kind of the last queue access (1 for a write):
+
+=============  ============================================================
+Term           Rule
+=============  ============================================================
+empty          n_f = 0 and n_q = 0 and not p
+bypass         r and empty and not s
+want write     n_f > 0 and n_q < 256
+want read      n_q > 0 and not s and not (o and p)
+write          want write and (not want read or n_f > 2 or not w)
+read           want read and not write
+FIFO push      r and not bypass and (n_f < 4 or write)
+dropped        r and not bypass and not FIFO push
+push           bypass or p
+pop            o and ``res_ready``
+=============  ============================================================
+
+At the clock edge n_f gains the push and loses the write, n_q gains the write
+and loses the read, p takes the read and w the last access. The output entry
+loads when (s and pop) or (push and (not o or pop)), and the second entry
+loads when push and o and not pop. A status record built in the cycle reads
+n_q of that cycle.
+
 A record that goes through the queue takes one write and one read, so the
 queue path carries one record every second core cycle, 531.25 M/s, while new
 records keep arriving. A backlog with no new records drains at up to two
