@@ -685,11 +685,11 @@ def check_spare_placement(report, layout, library, plan, spares):
                  else "; ".join(problems[:6]) + (f"; {len(problems) - 6} more" if len(problems) > 6 else ""))
 
 
-def check_spare_ties(report, layout, library, netlist, plan, spares):
+def check_spare_ties(report, layout, library, netlist, plan, spares, used=()):
     problems = []
     tied = 0
     for name, (island, kind, index) in sorted(spares.items()):
-        if kind == "tie":
+        if kind == "tie" or plain(name) in used:
             continue
         for pin in sorted(library.inputs[layout.components[name][0]]):
             net = netlist.pin_net[name].get(pin)
@@ -711,7 +711,8 @@ def check_spare_ties(report, layout, library, netlist, plan, spares):
         heaviest = max(heaviest, len(loads))
         if len(loads) > plan.tie_fanout:
             problems.append(f"{plain(net)} has {len(loads)} loads, more than {plan.tie_fanout}")
-        strangers = [inst for inst, pin in loads if inst not in spares or spares[inst][0] != spares[name][0]]
+        strangers = [inst for inst, pin in loads if inst not in spares or spares[inst][0] != spares[name][0]
+                     or plain(inst) in used]
         if strangers:
             problems.append(f"{plain(name)} ties {len(strangers)} pins outside its island, such as {plain(strangers[0])}")
     if not spares:
@@ -721,11 +722,11 @@ def check_spare_ties(report, layout, library, netlist, plan, spares):
                  else "; ".join(problems[:6]) + (f"; {len(problems) - 6} more" if len(problems) > 6 else ""))
 
 
-def check_spare_outputs(report, layout, library, netlist, spares):
+def check_spare_outputs(report, layout, library, netlist, spares, used=()):
     driving = []
     outputs = 0
     for name, (island, kind, index) in sorted(spares.items()):
-        if kind == "tie":
+        if kind == "tie" or plain(name) in used:
             continue
         for pin in sorted(library.outputs[layout.components[name][0]]):
             outputs += 1
@@ -738,7 +739,7 @@ def check_spare_outputs(report, layout, library, netlist, spares):
                  else "; ".join(driving[:6]) + (f"; {len(driving) - 6} more" if len(driving) > 6 else ""))
 
 
-def check_spare_distance(report, layout, library, netlist, plan, spares):
+def check_spare_distance(report, layout, library, netlist, plan, spares, used=()):
     def centre(name):
         box = cell_box(layout, library, name)
         return None if box is None else ((box[0] + box[2]) / 2 / layout.units, (box[1] + box[3]) / 2 / layout.units)
@@ -756,6 +757,8 @@ def check_spare_distance(report, layout, library, netlist, plan, spares):
 
     sites = defaultdict(list)
     for name, (island, kind, index) in spares.items():
+        if plain(name) in used:
+            continue
         point = centre(name)
         if point is not None:
             sites[kind].append(point)
@@ -794,12 +797,50 @@ def check_spare_distance(report, layout, library, netlist, plan, spares):
                  f"(farthest {worst[0]}), bound {bound} um" if not problems else "; ".join(problems))
 
 
-def check_spares(report, layout, library, netlist, plan, spares, strays):
+def check_spares_used(report, layout, library, netlist, spares, used):
+    """A spare that a fix uses has every pin on a net of the design, and drives a load."""
+    problems = []
+    for text in sorted(used):
+        name = next((key for key in spares if plain(key) == text), None)
+        if name is None:
+            problems.append(f"{text} is not a spare of the layout")
+            continue
+        master = layout.components[name][0]
+        for pin in sorted(library.inputs[master]):
+            net = netlist.pin_net[name].get(pin)
+            driver = netlist.driver.get(net) if net else None
+            if net is None:
+                problems.append(f"{text} {pin} floating")
+            elif driver is not None and driver[0] in spares and spares[driver[0]][1] == "tie":
+                problems.append(f"{text} {pin} still tied")
+        for pin in sorted(library.outputs[master]):
+            net = netlist.pin_net[name].get(pin)
+            if not net or not netlist.loads.get(net):
+                problems.append(f"{text} {pin} drives nothing")
+    report.check("spares in use", not problems, f"{len(used)} spares connected as the fix plans" if not problems
+                 else "; ".join(problems[:6]) + (f"; {len(problems) - 6} more" if len(problems) > 6 else ""))
+
+
+def used_spares(path):
+    """Spares named in a fix plan (flow/metal.toml): its inverters and each bit's gates."""
+    with open(path, "rb") as stream:
+        plan = tomllib.load(stream)
+    names = {plan[key] for key in ("head_status_n", "head_status_n_inner") if key in plan}
+    for bit in plan.get("bit", []):
+        names.update(bit["gates"])
+    if not names:
+        raise ValueError(f"{path} names no spare")
+    return names
+
+
+def check_spares(report, layout, library, netlist, plan, spares, strays, used=()):
     check_spare_count(report, layout, library, plan, spares, strays)
     check_spare_placement(report, layout, library, plan, spares)
-    check_spare_ties(report, layout, library, netlist, plan, spares)
-    check_spare_outputs(report, layout, library, netlist, spares)
-    check_spare_distance(report, layout, library, netlist, plan, spares)
+    if used:
+        check_spares_used(report, layout, library, netlist, spares, used)
+    check_spare_ties(report, layout, library, netlist, plan, spares, used)
+    check_spare_outputs(report, layout, library, netlist, spares, used)
+    check_spare_distance(report, layout, library, netlist, plan, spares, used)
 
 
 def main():
@@ -809,6 +850,7 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--platform", required=True)
     parser.add_argument("--spares", metavar="PLAN", help="spare-cell plan (flow/spares.toml) to hold the layout to")
+    parser.add_argument("--used", metavar="FIX", help="fix plan (flow/metal.toml) whose spares are in use")
     parser.add_argument("--only-spares", action="store_true",
                         help="run only the scan and spare checks, for a routed final layout")
     args = parser.parse_args()
@@ -846,9 +888,15 @@ def main():
             check_scan(report, layout, library, netlist)
             print(f"floorplan check: {report.failures} failed")
             return 1
+        used = set()
+        if args.used:
+            try:
+                used = used_spares(args.used)
+            except (OSError, ValueError, KeyError, TypeError, tomllib.TOMLDecodeError) as error:
+                report.check("fix plan", False, f"cannot read {args.used}: {error}")
         spares, strays = find_spares(layout, plan)
         check_scan(report, layout, library, netlist, spares)
-        check_spares(report, layout, library, netlist, plan, spares, strays)
+        check_spares(report, layout, library, netlist, plan, spares, strays, used)
     print(f"floorplan check: {report.failures} failed")
     return 1 if report.failures else 0
 
