@@ -14,7 +14,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: ci test-model lint-rtl lint-rtl-bad signoff-ci eco-ci signoff-early equiv-ci model signoff clean
 
 # LANDING CHECKS
-ci: test-model lint-rtl lint-rtl-bad signoff-ci synth flow-placed equiv-ci signoff-early flow-check flow-check-bad flow-placed-bad checks-bad-ci check-xcheck check-latency unit-benches bench-bad eco-ci spare-check-bad
+ci: test-model lint-rtl lint-rtl-bad signoff-ci synth flow-placed equiv-ci signoff-early flow-check flow-check-bad flow-placed-bad checks-bad-ci check-xcheck check-latency unit-benches bench-bad eco-ci spare-check-bad metal-ci
 	@echo "ci: every landing check passed"
 
 test-model:
@@ -41,6 +41,12 @@ signoff-ci:
 eco-ci: eco-src eco-bench-rates eco-bench-rates-released eco-bench-rates-bad eco-bench-bad eco-pause-released
 	$(SIGNOFF) run $(CONFIG_ECO) --only lock,design,bench,mutants,coverage --out $(SO_BUILD)/ci_eco -j 4
 
+# The release 1.3 sources: the collector's own bench and its planted fault, the
+# patched top-level bench on the 1.2 RTL, which must fail, and the bench,
+# mutants and coverage on the 1.3 RTL.
+metal-ci: metal-src metal-unit metal-unit-bad metal-spare-check-bad metal-bench-released
+	$(SIGNOFF) run $(CONFIG_METAL) --only lock,design,bench,mutants,coverage --out $(SO_BUILD)/ci_metal -j 4
+
 # The placed netlist, with the scan chains stitched, for the equivalence check.
 $(FLOW_BUILD)/placed.v: $(FLOW_BUILD)/placed.def flow/write_placed_netlist.tcl
 	PLACED_NETLIST=$(abspath $@) $(RUN_SCRIPT)$(CURDIR)/flow/write_placed_netlist.tcl RUN_LOG_NAME_STEM=3_9_placed_netlist
@@ -54,32 +60,41 @@ signoff-early: flow-placed
 # SIGN-OFF (outside CI)
 # Every result is rebuilt from the committed files: synthesis, the release 1.0
 # layout to GDS with its ECO stage and the hand-off views, the release 1.1
-# functional ECO on that database, and the release 1.2 spare cells on the 1.1
-# database, each with its own views. The project's checks and their planted
-# faults run on all three layouts, and the three sign-off runs go side by side
-# with a fixed job count each. The hand-off SDC checks and the size tables
-# compare with the sign-off runs' figures, so they come after them.
-# Only the lines that start sub-makes carry $(MAKE), so that make -n signoff
-# runs no sign-off.
+# functional ECO on that database, the release 1.2 spare cells on the 1.1
+# database and the release 1.3 metal-only fix on the 1.2 database, each with
+# its own views. The project's checks and their planted faults run on all four
+# layouts. The four sign-off runs go two at a time with a fixed job count each,
+# which keeps the peak memory near that of two runs. The hand-off SDC checks
+# and the size tables compare with the sign-off runs' figures, so they come
+# after them. Only the lines that start sub-makes carry $(MAKE), so that
+# make -n signoff runs no sign-off.
 CONFIG_ECO   := signoff/rha_eco.toml
 CONFIG_SPARE := signoff/rha_spare.toml
-SO_JOBS      ?= 4
+CONFIG_METAL := signoff/rha_metal.toml
+SO_JOBS      ?= 6
 SO_STATUS    := $(SO_BUILD)/status
 
-signoff: synth flow-final flow-handoff eco-layout-all eco-handoff spare-layout-all spare-handoff
+# $(call signoff_pair,NAME,CONFIG,NAME,CONFIG) runs two sign-offs side by side.
+define signoff_pair
+status=0; \
+    $(SIGNOFF) run $(2) --out $(SO_BUILD)/$(1) -j $(SO_JOBS) $(SIGNOFF_FLAGS) > $(SO_BUILD)/$(1).log 2>&1 & first=$$!; \
+    $(SIGNOFF) run $(4) --out $(SO_BUILD)/$(3) -j $(SO_JOBS) $(SIGNOFF_FLAGS) > $(SO_BUILD)/$(3).log 2>&1 & second=$$!; \
+    wait $$first || status=1; wait $$second || status=1; \
+    tail -n 45 $(SO_BUILD)/$(1).log $(SO_BUILD)/$(3).log; \
+    [ $$status -eq 0 ] || echo signoff >> $(SO_STATUS)/failed
+endef
+
+signoff: synth flow-final flow-handoff eco-layout-all eco-handoff spare-layout-all spare-handoff metal-synth metal-layout-all metal-handoff
 	@rm -rf $(SO_STATUS) && mkdir -p $(SO_STATUS)
 	$(MAKE) -k checks checks-bad flow-route-bad eco-checks eco-checks-bad-all spare-checks spare-checks-bad-all \
+	    metal-checks metal-checks-bad-all metal-bench-released metal-bench-netlist \
 	    || { mkdir -p $(SO_STATUS); echo checks > $(SO_STATUS)/failed; }
-	status=0; \
-	    $(SIGNOFF) run $(CONFIG_SO) --out $(SO_BUILD)/rha -j $(SO_JOBS) $(SIGNOFF_FLAGS) > $(SO_BUILD)/rha.log 2>&1 & release=$$!; \
-	    $(SIGNOFF) run $(CONFIG_ECO) --out $(SO_BUILD)/rha_eco -j $(SO_JOBS) $(SIGNOFF_FLAGS) > $(SO_BUILD)/rha_eco.log 2>&1 & eco=$$!; \
-	    $(SIGNOFF) run $(CONFIG_SPARE) --out $(SO_BUILD)/rha_spare -j $(SO_JOBS) $(SIGNOFF_FLAGS) > $(SO_BUILD)/rha_spare.log 2>&1 & spare=$$!; \
-	    wait $$release || status=1; wait $$eco || status=1; wait $$spare || status=1; \
-	    tail -n 45 $(SO_BUILD)/rha.log $(SO_BUILD)/rha_eco.log $(SO_BUILD)/rha_spare.log; \
-	    [ $$status -eq 0 ] || echo signoff >> $(SO_STATUS)/failed
-	$(MAKE) -k checks-after eco-checks-after spare-checks-after || { mkdir -p $(SO_STATUS); echo checks-after >> $(SO_STATUS)/failed; }
+	$(call signoff_pair,rha,$(CONFIG_SO),rha_eco,$(CONFIG_ECO))
+	$(call signoff_pair,rha_spare,$(CONFIG_SPARE),rha_metal,$(CONFIG_METAL))
+	$(MAKE) -k checks-after eco-checks-after spare-checks-after metal-checks-after \
+	    || { mkdir -p $(SO_STATUS); echo checks-after >> $(SO_STATUS)/failed; }
 	@if [ -f $(SO_STATUS)/failed ]; then echo "make signoff: failed in $$(tr '\n' ' ' < $(SO_STATUS)/failed)"; exit 1; fi
-	@echo "make signoff: the three releases signed off and every project check passed"
+	@echo "make signoff: the four releases signed off and every project check passed"
 
 # PROTOCOL MODELS (outside CI)
 model:

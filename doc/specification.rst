@@ -1259,6 +1259,86 @@ a spare flip-flop must:
   flop's SI from its QN) and run the scan shift check with the chain's new
   length and polarity.
 
+Queue occupancy fix in metal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 puts the queue occupancy into status records (Queue occupancy
+in status records) as a change of wiring on the release 1.2 layout. The plan
+is ``flow/metal.toml``.
+
+In the 1.2 netlist each of record bits 88 to 96 is a NOR2 of head_status and
+the QN of collect register bit 24 to 32, next to those registers (x = 244 to
+253 um). A BUFx2 beside the NOR2 drives the four FIFO entries and the bypass
+mux, which stand by the queue count registers 35 um to the east. These NOR2s
+are the gates that force the bits to zero in a status record. The fix leaves
+every buffer and the long nets behind them as they are, and drives each
+buffer's input from a 2:1 mux of spares in the status island instead, with
+head_status selecting the queue count. The queue count registers (x = 281 to
+284 um) stand within 9 um of that island, and head_status is taken from the
+inverter beside it (``rebuffer1679``).
+
+=====================  =====  ============================================
+Mux                    Bits   Inputs
+=====================  =====  ============================================
+AOI22                  88 89  head_status, count QN, complement, collect QN
+OAI22                  91 96  head_status, collect QN, complement, count QN
+OAI21 and INV          92 93  complement, count QN, inverted NOR2 output
+XOR2 and NOR2          94     NOR2 output, NOR2(complement, count QN)
+AO22 and NOR2          90 95  NOR2(complement, count QN) twice, NOR2 output
+=====================  =====  ============================================
+
+The two-gate forms use the existing NOR2's output, which is zero in a status
+record, and add head_status AND the count. The XOR2 serves as an OR because
+the two terms are never high together. Two more inverters make head_status's
+complement, one for the muxes and one for the first gates, so that neither
+drives more than five inputs. The fix uses 16 of the status island's 36
+spares: 4 INV, 2 AOI22, 2 OAI22, 2 OAI21, 3 NOR2, 2 AO22 and the XOR2.
+Every input of a used spare is connected, so 42 tie connections are freed.
+The six tie cells keep their other 44 inputs, and a tie cell that loses all
+its loads would stay in place, because removing it changes the base layers.
+
+The nets that change:
+
+- nine buffer inputs are cut from their NOR2 and joined to a new field net,
+  so the NOR2 outputs of bits 88, 89, 91 and 96 are left with no load,
+- five NOR2 outputs (bits 90 and 92 to 95) and the collect register QN of
+  bits 88, 89, 91 and 96 gain a branch to the status island,
+- the nine queue count QN nets and head_status gain loads,
+- 16 nets are new (nine field bits, five inner nets, two complements),
+- the status island's six tie nets lose inputs.
+
+That is 45 nets in all, the bound on ``nets_rerouted`` in the sign-off
+configuration. The planned length of each new connection is the Manhattan
+distance between its pins. The longest are the collect register branches,
+up to 39.9 um (28.9 ps at SS from the wire cost table), and the field nets
+back to the buffers, 30.8 to 38.2 um (22 to 28 ps). All are under the 55 um
+bound, and the routed lengths are listed in run 017.
+
+Before routing, the new paths are timed at SS with wires estimated from
+placement, and none may fall under release 1.2's worst setup slack of
++109.7 ps. A first assignment (run 017) put bit 96, whose NOR2 hangs on the
+latest of the head_status buffers, on an AO22 and read +78.9 ps there after
+routing. The one-gate muxes now serve bit 96 and the bits with the least
+slack behind their buffers.
+
+Masks
+^^^^^
+
+The router rebuilds a touched net whole, so every layer on which a touched
+net has wiring in the 1.2 DEF changes with it. The touched nets reach M4 in
+the 1.2 DEF (five queue count nets, one NOR2 output, two collect register
+nets and two tie nets), and none reaches M5. The new wiring is held to M2 to M4 with
+the cells' M1 pins, which takes M1, V1, M2, V2, M3, V3 and M4: four metal
+and three via masks. M5 to M9, V4 to V9 and every base layer stay, and the
+sign-off configuration holds them in ``[frozen] layers``.
+
+Fewer masks would take two changes. Each re-driven net would have to keep
+its 1.2 wiring and gain only a spliced branch, and the nine 35 um
+connections across the bank 7 SRAM's top edge would have to run on M2 and
+M3, where the channel is crowded. A pin on M1 needs V1 and an M2 landing in
+any case, so five masks (M1 to M3 with V1 and V2) are the least that a
+connection to a spare can change.
+
 RTL freeze
 ----------
 
