@@ -566,6 +566,47 @@ loads when (s and pop) or (push and (not o or pop)), and the second entry
 loads when push and o and not pop. A status record built in the cycle reads
 n_q of that cycle.
 
+The collector's unit bench (``tests/unit/rha_collect_tb.sv``) keeps these
+rules as its own cycle model and checks the field of every status record
+exactly.
+
+The reference model cannot know the build cycle or ``res_ready``, so the
+top-level testbench leaves bits 96:88 out of its compare and derives the
+field from what it sees at the ports. Let b be the clock edge that starts S's
+build cycle, and R(e) the number of records delivered before S whose transfer
+came after edge e. Records leave in order, so each of them was built before S
+and at b waits in the queue, the FIFO, a read in flight or the skid buffer.
+At most six wait outside the queue, so R(b) - 6 <= occupancy <= R(b), and
+for any window b_lo <= b <= b_hi:
+
+    max(0, R(b_hi) - 6) <= occupancy <= min(256, R(b_lo))
+
+Let E be the first clk_core edge at or after the last lane's buffer write of
+the status packet. The packet is read at E + 2 (Mannheim-RHA interface,
+Throughput and latency) and the record built in cycle 10 of that count, so
+b_lo = E + 11 always holds, and E + 12 when an edge meets the write. A later
+build needs something ahead of the packet that holds it back: words in the
+lane buffers or a record in the record register. A lane holds at most 57
+words in lock, and without records the aligner takes a slot every cycle while
+the lanes bring one every two, so after 64 slots without a record, and with
+no reset, clock stop or rate change among them, b_hi = E + 12. Elsewhere b_hi
+is S's own transfer, and the lower bound is 0.
+
+The ports decide the field exactly in two cases, which the testbench checks
+as equalities:
+
+- R(b_lo) = 0 (a ready port on a quiet block): the field reads 0.
+- N = R(b_lo) records held behind a low ``res_ready`` from an empty block,
+  none of them transferred by b_hi, the last at least one slot ahead of S and
+  S after 64 quiet slots: the first two records take the bypass into the skid
+  buffer, whose full second entry then stops every queue read, and each later
+  record enters the queue through the FIFO two edges after its build. The
+  field reads 0 for N = 1 and min(N - 2, 256) for 2 <= N <= 261.
+
+Runs saturate and drops build status records behind such a backlog, so a
+field stuck at zero fails them. Each run's case file states the least number
+of exact nonzero checks and nonzero lower bounds that it must reach.
+
 A record that goes through the queue takes one write and one read, so the
 queue path carries one record every second core cycle, 531.25 M/s, while new
 records keep arriving. A backlog with no new records drains at up to two

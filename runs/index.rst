@@ -44,3 +44,5 @@ Run  Date        Stage reached      WNS       TNS    Hold WNS  Overflow  DRC    
 - 015: make signoff from a clean clone signs off releases 1.0, 1.1 and 1.2
   side by side, recorded.
 - 016: the release run of 1.2 on run 015's build.
+- 017: the release 1.3 metal-only fix on the 1.2 database and its first
+  sign-off; the first choice of muxes and why it changed.

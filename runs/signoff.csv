@@ -29,6 +29,21 @@ rha_eco,setup_slack_ns,0.109924
 rha_eco,synth_cells,34186
 rha_eco,timed_endpoints,60554
 rha_eco,wire_length_um,330213
+rha_metal,bench_fail_latency_core_cycles,15
+rha_metal,bench_records_per_us,531
+rha_metal,cell_area_um2,7841.53
+rha_metal,core_area_um2,23072.3
+rha_metal,die_area_um2,28934
+rha_metal,excepted_endpoints,456
+rha_metal,exceptions,16
+rha_metal,hold_slack_ns,0.003336
+rha_metal,max_delays_ns,0.5
+rha_metal,period_ns,0.941
+rha_metal,power_mw,68.6678
+rha_metal,setup_slack_ns,0.109735
+rha_metal,synth_cells,34005
+rha_metal,timed_endpoints,60554
+rha_metal,wire_length_um,331325
 rha_spare,bench_fail_latency_core_cycles,15
 rha_spare,bench_records_per_us,531
 rha_spare,cell_area_um2,7841.53
