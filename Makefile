@@ -14,7 +14,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: ci test-model lint-rtl lint-rtl-bad signoff-ci eco-ci signoff-early equiv-ci model signoff clean
 
 # LANDING CHECKS
-ci: test-model lint-rtl lint-rtl-bad signoff-ci synth flow-placed equiv-ci signoff-early flow-check flow-check-bad flow-placed-bad checks-bad-ci check-xcheck check-latency unit-benches bench-bad eco-ci spare-check-bad metal-ci
+ci: test-model lint-rtl lint-rtl-bad signoff-ci synth flow-placed equiv-ci signoff-early flow-check flow-check-bad flow-placed-bad checks-bad-ci check-xcheck check-latency unit-benches unit-blocks mutant-survivors bench-bad eco-ci spare-check-bad metal-ci
 	@echo "ci: every landing check passed"
 
 test-model:

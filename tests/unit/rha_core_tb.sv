@@ -411,8 +411,14 @@ module rha_core_tb;
     int earlier_transfers;
     earlier_transfers = transfers;
     send(record);
-    while (transfers == earlier_transfers)
+    for (int waited = 0; transfers == earlier_transfers; waited++) begin
+      if (waited == 1000) begin
+        $error("latency probe gave no result record in %0d cycles", waited);
+        errors++;
+        break;
+      end
       cycles(1);
+    end
     if (last_latency > LATENCY_LIMIT) begin
       $error("latency %0d cycles is over the limit of %0d", last_latency, LATENCY_LIMIT);
       errors++;
@@ -754,6 +760,107 @@ module rha_core_tb;
     end
   endtask
 
+  // COUNTER WIDTH
+  // In every bank the four rows of one word count to 8,192 and a pace row in
+  // another word to 16,384. The pace row is activated after every second row,
+  // so half the updates read the word from the SRAM and half from the write
+  // register. Fail captures around both words one round before the end and at
+  // the end see every count bit up to bit 13, and bit 14 of the pace row, set
+  // in every neighbor position of the result.
+  localparam int WIDTH_ROUNDS = 8192;
+
+  function automatic logic [9:0] width_row(int bank);
+    return 10'(4 * (20 + 29 * bank));
+  endfunction
+
+  function automatic logic [9:0] pace_row(int bank);
+    return 10'(4 * (240 + bank) + bank % 4);
+  endfunction
+
+  task automatic width_round(int field_first);
+    for (int field = field_first; field < field_first + 2; field++)
+      for (int bank = 0; bank < 8; bank++)
+        send(activation(3'(bank), width_row(bank) + 10'(field)));
+    for (int bank = 0; bank < 8; bank++)
+      send(activation(3'(bank), pace_row(bank)));
+  endtask
+
+  task automatic width_reads();
+    for (int bank = 0; bank < 8; bank++) begin
+      send(fail_capture(3'(bank), width_row(bank) + 10'd1));
+      send(fail_capture(3'(bank), width_row(bank) + 10'd2));
+    end
+    for (int offset = -2; offset <= 2; offset++)
+      if (offset != 0)
+        for (int bank = 0; bank < 8; bank++)
+          send(fail_capture(3'(bank), pace_row(bank) + 10'(offset)));
+  endtask
+
+  task automatic run_width();
+    $display("test width");
+    apply_reset(4);
+    gap_percent = 0;
+    ready_percent = 100;
+    for (int bank = 0; bank < 8; bank++)
+      send(configure(3'(bank), 3'd2, with_noise(16'd0), 1'b0));
+    for (int round = 0; round < WIDTH_ROUNDS; round++) begin
+      if (round == WIDTH_ROUNDS - 1)
+        width_reads();
+      width_round(0);
+      width_round(2);
+      while (send_queue.size() > 2000)
+        cycles(200);
+    end
+    width_reads();
+    wait_idle();
+  endtask
+
+  // WORD-VALID MAP
+  // One row of every word of every bank is counted once and read back as a
+  // neighbor of a fail capture. After a reset, and after a refresh of every
+  // bank, the same captures must find only zero counts and give no record.
+  function automatic logic [9:0] map_row(int bank, int word);
+    return 10'(4 * word + (word + bank) % 4);
+  endfunction
+
+  task automatic map_reads();
+    for (int word = 0; word < 256; word++)
+      for (int bank = 0; bank < 8; bank++)
+        send(fail_capture(3'(bank), map_row(bank, word) == 10'd1023 ? 10'd1022 : map_row(bank, word) + 10'd1));
+    wait_idle();
+  endtask
+
+  task automatic map_writes();
+    for (int bank = 0; bank < 8; bank++)
+      send(configure(3'(bank), 3'd2, with_noise(16'd0), 1'b0));
+    for (int word = 0; word < 256; word++)
+      for (int bank = 0; bank < 8; bank++)
+        send(activation(3'(bank), map_row(bank, word)));
+  endtask
+
+  task automatic run_valid_map();
+    int earlier_transfers;
+    $display("test valid_map");
+    apply_reset(4);
+    gap_percent = 0;
+    ready_percent = 100;
+    map_writes();
+    map_reads();
+
+    apply_reset(4);
+    for (int bank = 0; bank < 8; bank++)
+      send(configure(3'(bank), 3'd2, with_noise(16'd0), 1'b0));
+    earlier_transfers = transfers;
+    map_reads();
+    map_writes();
+    send(refresh(8'hFF));
+    map_reads();
+    if (transfers != earlier_transfers) begin
+      $error("%0d records came from counts that a reset or a refresh had cleared", transfers - earlier_transfers);
+      errors++;
+    end
+  endtask
+
   // MAIN
   initial begin
     string test;
@@ -778,6 +885,10 @@ module rha_core_tb;
       run_random();
     if (test == "all" || test == "reset")
       run_reset();
+    if (test == "all" || test == "valid_map")
+      run_valid_map();
+    if (test == "all" || test == "width")
+      run_width();
     if (test == "all" || test == "burst")
       run_burst();
     if (test == "all" || test == "drop")

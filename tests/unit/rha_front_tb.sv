@@ -666,24 +666,26 @@ module rha_front_tb;
     expect_losses(first_loss, 1, "all lanes reset");
 
     // CLOCK STOPPED, THEN RESET
-    first_loss = losses;
-    lane = $urandom_range(0, 3);
-    disturbed[lane] = 1'b1;
-    rx_stopped[lane] = 1'b1;
-    #($urandom_range(100000, 200000));
-    force_running(lane, 1'b1);
-    lane_rst_n[lane] = 1'b0;
-    #(RESET_WIDTH);
-    lane_rst_n[lane] = 1'b1;
-    note_release(4'b0001 << lane);
-    #20000;
-    hold_check(lane, 2000000);
-    rx_stopped[lane] = 1'b0;
-    force_running(lane, 1'b0);
-    wait_release(lane);
-    wait_loss(first_loss, "clock stopped, then reset");
-    settle("clock stopped, then reset");
-    expect_losses(first_loss, 1, "clock stopped, then reset");
+    // Every lane has its own reset synchronizer, so each one takes this case.
+    for (lane = 0; lane < 4; lane++) begin
+      first_loss = losses;
+      disturbed[lane] = 1'b1;
+      rx_stopped[lane] = 1'b1;
+      #($urandom_range(100000, 200000));
+      force_running(lane, 1'b1);
+      lane_rst_n[lane] = 1'b0;
+      #(RESET_WIDTH);
+      lane_rst_n[lane] = 1'b1;
+      note_release(4'b0001 << lane);
+      #20000;
+      hold_check(lane, 2000000);
+      rx_stopped[lane] = 1'b0;
+      force_running(lane, 1'b0);
+      wait_release(lane);
+      wait_loss(first_loss, $sformatf("lane %0d clock stopped, then reset", lane));
+      settle($sformatf("lane %0d clock stopped, then reset", lane));
+      expect_losses(first_loss, 1, $sformatf("lane %0d clock stopped, then reset", lane));
+    end
 
     // RESET, CLOCK STOPPED DURING IT
     first_loss = losses;
