@@ -10,15 +10,15 @@ clocks. It takes one clk_core and its set of resets, lanes and scan pins.
 The ports, records and registers are specified in Mannheim-RHA interface, and
 the design behind them in Mannheim-RHA specification.
 
-This is release 1.2: release 1.1 with spare cells for metal-only fixes. Its
-figures come from run 015, the ``make signoff`` from a clean clone that
-rebuilt releases 1.0 and 1.1, added the spares to the 1.1 routed database and
-signed off all three (SIGNOFF PASS), and run 016 passed sign-off's release
-bars on the spare layout. Figures that neither ECO changed are those of run
-009, the release 1.0 sign-off, and are marked so. The clock and Gray-bus
-checks on the release 1.2 layout give them within 0.3 ps, and its power
-within 0.01 mW. The worst setup slack is +109.7 ps at SS and the worst hold
-slack +3.3 ps at FF, over both modes.
+This is release 1.3: release 1.2 with the correlation queue's occupancy in
+every status record, made in the metal layers only from release 1.2's spare
+cells. Its figures come from run 018, the ``make signoff`` from a clean clone
+that rebuilt releases 1.0, 1.1 and 1.2, made the fix on the 1.2 routed
+database and signed off all four (SIGNOFF PASS), and run 019 passed sign-off's
+release bars on the 1.3 layout. Figures that no later release changed are
+those of run 009, the release 1.0 sign-off, and are marked so. The worst setup
+slack is +109.7 ps at SS and the worst hold slack +3.3 ps at FF, over both
+modes, as in release 1.2.
 
 The block has 37,855 placed cells of its function, and 554 spare cells
 beside them, against the requirements' estimate of about 51,000, with the
@@ -601,11 +601,12 @@ Hand-off views
 --------------
 
 ``make signoff`` builds the views below from a clean checkout, those of
-release 1.2 from the spare database into ``build/handoff_spare/`` (``make
-spare-handoff``), those of release 1.1 from the ECO database into
+release 1.3 from the metal fix's database into ``build/handoff_metal/``
+(``make metal-handoff``), those of release 1.2 from the spare database into
+``build/handoff_spare/`` (``make spare-handoff``), those of release 1.1 from the ECO database into
 ``build/handoff_eco/`` (``make eco-handoff``) and those of release 1.0 into
 ``build/handoff/`` (``make flow-handoff``), after the layouts and before the
-sign-off runs. The chip takes release 1.2's. They need none of this
+sign-off runs. The chip takes release 1.3's. They need none of this
 repository's tools to be read.
 
 ===================  ================================================  ==========================
@@ -761,3 +762,10 @@ Known weaknesses
 - The timing models give ``res_ready`` a setup up to 17.9 ps longer than
   flat timing of the layout. The error is on the safe side, and its cause is
   only partly known (Timing models).
+- The queue occupancy leaves out up to six records in the FIFO and the skid
+  buffer, so software that needs the whole backlog must add up to six. The
+  top-level testbench checks the field exactly only on a quiet block and
+  behind a held backlog, and between bounds elsewhere.
+- The release 1.3 fix takes 150 to 270 ps of the setup slack at the status
+  bits' endpoints. The least left is +138.5 ps at SS, above the block's
+  worst of +109.7 ps.

@@ -1,6 +1,74 @@
 Mannheim-RHA releases
 =====================
 
+Release 1.3
+-----------
+
+Release 1.3 is the ``rha`` block at commit ecb4fa4: release 1.2 with the
+correlation queue's occupancy in bits 96:88 of every status record
+(Mannheim-RHA interface, Result records), made as a metal-only fix on release
+1.2's routed layout from 16 spare cells of the status island (Mannheim-RHA
+specification, Queue occupancy fix in metal). Correlation records, latency
+and every other field are unchanged.
+
+``make signoff`` in a clean clone of that commit, with an empty ``build/`` and
+an empty HOME, rebuilt releases 1.0, 1.1 and 1.2, whose DEFs are
+byte-identical to those of runs 009, 011 and 014, made the fix on the 1.2
+database, signed off all four configurations two at a time at 6 jobs each,
+and ran the project's checks on the four layouts (run 018)::
+
+    make signoff exit 0 wall 7503 s start 2026-12-26T11:42:44Z end 2026-12-26T13:47:47Z
+    SIGNOFF PASS rha: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS rha_eco: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS rha_spare: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS rha_metal: 30 passed; not applicable: antenna, levels, faults, record
+
+``signoff run signoff/rha_metal.toml --release`` on the same build gave
+(run 019)::
+
+    signoff --release exit 0 wall 846 s start 2026-12-26T13:49:44Z end 2026-12-26T14:03:50Z
+    SIGNOFF PASS rha_metal: 31 passed; not applicable: antenna, levels, faults
+
+No cell was added, removed, moved or resized, and the fill stayed. 45 nets
+were rerouted, every one of them planned. Ports, pins, pin order, outline,
+clock trees, placement and the base layers are frozen against release 1.2,
+and so are M5 to M9 and V4 to V9 with their wires and vias. Sign-off proves
+the final netlist equal to the synthesis of the 1.3 RTL. Every mode and
+corner has the slack of release 1.2 (setup +109.7 ps at func SS, hold
++3.3 ps at FF), and the new paths have +138.5 ps of setup at SS and +88.8 ps
+of hold at FF. The LEF abstract equals release 1.2's.
+
+Masks to order
+~~~~~~~~~~~~~~
+
+The GDS of release 1.3 differs from release 1.2's on these layers only
+(``make metal-masks``, run 018), so these seven masks are to be made again:
+
+=====  ==========  =====
+Mask   GDS layer   Kind
+=====  ==========  =====
+M1     19/0        metal
+V1     21/0        via
+M2     20/0        metal
+V2     25/0        via
+M3     30/0        metal
+V3     35/0        via
+M4     40/0        metal
+=====  ==========  =====
+
+M1 changes only where new VIA12s land on cell pins. Every base layer, V0,
+V4 to V9 and M5 to M9 are release 1.2's.
+
+``make signoff`` writes release 1.3's hand-off views into
+``build/handoff_metal/``, the same set as release 1.0's below. Mannheim-RHA
+integration notes give the spares that are left for later fixes.
+
+Nothing is open. ``signoff/pending`` holds no row. Known weaknesses are those
+of release 1.2. The occupancy leaves out up to six records in the FIFO and
+the skid buffer, the top-level testbench checks it exactly only on a quiet
+block and behind a held backlog, and the fix spends 150 to 270 ps of slack at
+the status bits' endpoints, leaving at least +138.5 ps.
+
 Release 1.2
 -----------
 

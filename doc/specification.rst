@@ -1282,6 +1282,11 @@ Connection
   configuration find them by the prefix.
 - Spares, tie cells and tie nets are dont_touch in the routed database. Tools
   downstream must keep every ``spare_*`` cell, since nothing reads it.
+- A fix takes each input of a spare that it uses off the tie and onto its
+  net. An input that the fix does not need stays tied, so no input floats.
+  The freed tie connections are simply removed. Tie cells stay in place with
+  the inputs that remain, and one that is left with none stays too, since
+  removing a cell would change the base layers.
 
 The spare flip-flops are scan flops (SDFHx1) with D, SI, SE and CLK tied low,
 and no chain passes through them. A chain through a spare would shift a bit

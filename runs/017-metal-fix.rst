@@ -161,11 +161,24 @@ Benches
   one left, bit 0 stuck at 0 in ``queue_count != QUEUE_DEPTH``, changes the
   logic only at a count of 257, which the count never reaches.
 - Four more mutant draws (seeds 1 to 4) found no survivor in the new logic.
-  Seed 1 caught 25 of 30, one under sign-off's bar, with survivors in release
-  1.0 logic (the queue's write enable stuck at 1, a lane overflow
-  synchronizer, two ``rec_ready`` compares, a lane write enable, a bank count
-  bit, a bank reset term, a synchronizer stage's reset). These are listed as
-  a weakness and have no better test yet.
+  They left 16 survivors in release 1.0 logic, and seed 1 caught 25 of 30,
+  one under sign-off's bar. Sign-off's draw runs only the top-level bench,
+  whose records come about every second core cycle. Bank counts there never
+  pass 127, one lane overflow fills a buffer at one random entry, the
+  stopped-clock lane reset goes to one random lane, and nothing times the
+  aligner's 25-cycle marker hold. Each survivor now has a unit check that
+  fails on it (``make mutant-survivors``, 17 patches in
+  ``tests/cases/mutants/``, in CI): a leaf bench of the synchronizers and
+  memory wrappers, a lane bench with an overflow at each of the 32 entries,
+  an aligner bench at the hold limit, the core bench's count-width and
+  word-valid tests, a time-out on its latency probe, and the front bench's
+  stopped-clock reset on every lane. Two survivors are equivalent at their
+  unit's ports: the queue's write enable stuck at 1 (the extra write hits the
+  entry being read, which the macro reads first and which is written again
+  before its next read) and lane 0's overflow synchronizer with its first
+  stage inverted (the edge detector gives the same events). Both fail at
+  their own module's ports in the leaf bench. Count bits 14 and 15 of banks 2
+  to 7 are still reached by no unit test.
 
 Project checks
 --------------

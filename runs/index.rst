@@ -46,3 +46,6 @@ Run  Date        Stage reached      WNS       TNS    Hold WNS  Overflow  DRC    
 - 016: the release run of 1.2 on run 015's build.
 - 017: the release 1.3 metal-only fix on the 1.2 database and its first
   sign-off; the first choice of muxes and why it changed.
+- 018: make signoff from a clean clone signs off releases 1.0 to 1.3, two at
+  a time, recorded.
+- 019: the release run of 1.3 on run 018's build.

@@ -14,59 +14,66 @@ The block is one flat level, `rha`, on ASAP7 at 1.0625 GHz (clk_core 0.941 ns).
 with the south edge with their pins facing the bank channels, the queue at the
 east end, the lanes in the north band under their pins.*
 
-**Status: release 1.2 (spare cells on release 1.1) at commit d7dbe52.**
-Release 1.2 adds 13 islands of spare cells to the release 1.1 layout, so that
-a fix found after tape-out can be made in the metal layers only: 416 gates,
-60 flip-flops and 78 tie cells, placed in free sites with every released cell
-locked, inputs tied low, outputs open (specification, Spare cells). The
-function is release 1.1's. No cell moved, was resized or was removed, and
-110 nets were rerouted. `make signoff` from a clean clone of d7dbe52 rebuilt
-releases 1.0 and 1.1 with their DEFs unchanged, built the spares on the 1.1
-database, signed off all three configurations side by side
-(`signoff/rha.toml`, `signoff/rha_eco.toml`, `signoff/rha_spare.toml`) and
-ran the project's checks on the three layouts (run 015).
-`signoff run signoff/rha_spare.toml --release` on that build gave SIGNOFF
-PASS (run 016). Nothing is open. The release note is `doc/release.rst`.
+**Status: release 1.3 (queue occupancy in status records, a metal-only fix
+on release 1.2) at commit ecb4fa4.** A status record now carries the
+correlation queue's occupancy in bits 96:88 (interface, Result records). The
+change was made on the release 1.2 routed layout from 16 spare cells of the
+status island, joined in metal only: no cell added, removed, moved or resized,
+45 nets rerouted, and only M1 to M4 with V1 to V3 differ from release 1.2's
+GDS, so seven masks change (specification, Queue occupancy fix in metal).
+`make signoff` from a clean clone of ecb4fa4 rebuilt releases 1.0, 1.1 and
+1.2 with their DEFs unchanged, made the fix on the 1.2 database, signed off
+all four configurations two at a time (`signoff/rha.toml`,
+`signoff/rha_eco.toml`, `signoff/rha_spare.toml`, `signoff/rha_metal.toml`)
+and ran the project's checks on the four layouts (run 018).
+`signoff run signoff/rha_metal.toml --release` on that build gave SIGNOFF
+PASS (run 019). Nothing is open. The release note, with the mask list, is
+`doc/release.rst`.
 
-![Spare islands](doc/img/rha_spare.png)
+![New wiring of release 1.3](doc/img/rha_metal.png)
 
-*Release 1.2: the 13 spare islands highlighted, with wiring and fill hidden.
-A close view of the aligner's island with its tie nets is
-`doc/img/rha_spare_close.png`.*
+*Release 1.3: the 45 rerouted nets highlighted over the cells, running from
+the status island by the queue count registers (east) across the top of bank
+7's SRAM to the nine buffers by the collect registers (west). The close view
+is `doc/img/rha_metal_close.png`.*
 
-Releases 1.0 (commit 8ceb05e, runs 009 and 010) and 1.1 (commit 3856991,
-runs 012 and 013) still rebuild from `make signoff` with their DEFs
-unchanged, and stay signed off.
+Releases 1.0 (commit 8ceb05e, runs 009 and 010), 1.1 (commit 3856991, runs
+012 and 013) and 1.2 (commit d7dbe52, runs 015 and 016) still rebuild from
+`make signoff` with their DEFs unchanged, and stay signed off. The spare
+islands of release 1.2 are shown in `doc/img/rha_spare.png`.
 
 ## Targets
 
 All timing at SS 0.63 V 100 C with 5% OCV, hold also at FF, with extracted
-parasitics. Figures are release 1.2's from run 015 on commit d7dbe52 unless
-the row names another run; release 1.1's are in runs 012 and 013, release
-1.0's in runs 009 and 010. The runs are in `runs/`.
+parasitics. Figures are release 1.3's from run 018 on commit ecb4fa4 unless
+the row names another run; release 1.2's are in runs 015 and 016, release
+1.1's in runs 012 and 013, release 1.0's in runs 009 and 010. The runs are in
+`runs/`.
 
-| Target | Requirement | Measured (release 1.2) | Run |
+| Target | Requirement | Measured (release 1.3) | Run |
 |---|---|---|---|
-| clk_core setup, both modes | 0.941 ns with 28 ps uncertainty | +109.7 ps worst (func SS; 1.1: +109.9, 1.0: +117.7), +248.0 ps (shift SS) | 015 |
-| hold, both modes | 10 ps uncertainty | +3.3 ps worst (FF, both modes), bank 5's SRAM write data, unchanged since 1.0 | 015 |
-| throughput | 531 M records/s | 531 records/us (test=workload at +300 ppm) | 015 |
-| fail-capture latency | at most 14 core cycles from the core-side read of the aligned lanes | 11 core cycles (`make check-latency`, test=rows); 15 from the pins | 015 |
-| loss of lock on a stopped recovered clock | promptly, with no false loss at +/-300 ppm, 8 words of skew | end of the 3rd empty cycle (derived in the specification, Alignment and lock); test=pause passes (fails on 1.0); 22 released runs at +/-300 ppm with 8 words of skew pass | 015 |
-| clock skew, every domain | 80 ps | 65.4 ps worst (clk_core and scan_clk, SS) | 015 |
-| insertion delay, every clock | at most 350 ps | 293.7 ps worst (scan_clk, shift, SS) | 015 |
-| Gray bus spread / delay | under 200 ps / 500 ps | 69.1 ps / 230.5 ps worst | 015 |
-| lane input window | valid 0.1 to 0.8 ns after rxclk | +939 ps setup, +17.2 ps hold (SS), met in sign-off | 007; 1.1 and 1.2 keep the input cells and wires |
-| result port | 470 ps output delay, 400 ps ready input delay | +210 ps output, ready setup met in sign-off | 015 |
-| SLVT share | at most 32% | 5.32% (the spares are RVT) | 015 |
-| outline | 4:1 strip at 54% start, frozen | 340.200 x 85.050 um, unchanged (frozen check); die goal 28,933 to 28,935 um2 met | 015 |
-| edges | lanes north in order, result south, control west | pins and pin order frozen, 0 changes | 015 |
-| routing layers | M1 to M7 | M2 to M7 used, 0 DRC and router violations | 015 |
-| static IR drop | at most 3% per rail | 0.74% (5.2 mV), fed at the chip's drop points, spares' leakage included | 015 |
-| size | about 51,000 placed cells (an estimate) | 37,855 placed (37,833 in 1.0), 34,186 synthesized from the patched RTL, spares not counted; `EB_DEPTH` 48 is the largest allowed and nothing was added (specification, Size) | 015 |
+| clk_core setup, both modes | 0.941 ns with 28 ps uncertainty | +109.7 ps worst (func SS; 1.2: +109.7, 1.1: +109.9, 1.0: +117.7), +248.0 ps (shift SS) | 018 |
+| hold, both modes | 10 ps uncertainty | +3.3 ps worst (FF, both modes), bank 5's SRAM write data, unchanged since 1.0 | 018 |
+| throughput | 531 M records/s | 531 records/us (test=workload at +300 ppm) | 018 |
+| fail-capture latency | at most 14 core cycles from the core-side read of the aligned lanes | 11 core cycles (`make check-latency`, test=rows); 15 from the pins | 018 |
+| loss of lock on a stopped recovered clock | promptly, with no false loss at +/-300 ppm, 8 words of skew | end of the 3rd empty cycle (derived in the specification, Alignment and lock); test=pause passes (fails on 1.0); 22 released runs at +/-300 ppm with 8 words of skew pass | 018 |
+| clock skew, every domain | 80 ps | 65.4 ps worst (clk_core and scan_clk, SS) | 018 |
+| insertion delay, every clock | at most 350 ps | 293.7 ps worst (scan_clk, shift, SS) | 018 |
+| Gray bus spread / delay | under 200 ps / 500 ps | 69.1 ps / 230.5 ps worst | 018 |
+| lane input window | valid 0.1 to 0.8 ns after rxclk | +939 ps setup, +17.2 ps hold (SS), met in sign-off | 007; 1.1, 1.2 and 1.3 keep the input cells and wires |
+| result port | 470 ps output delay, 400 ps ready input delay | +210 ps output, ready setup met in sign-off | 018 |
+| SLVT share | at most 32% | 5.32% (the spares are RVT) | 018 |
+| outline | 4:1 strip at 54% start, frozen | 340.200 x 85.050 um, unchanged (frozen check); die goal 28,933 to 28,935 um2 met | 018 |
+| edges | lanes north in order, result south, control west | pins and pin order frozen, 0 changes | 018 |
+| routing layers | M1 to M7 | M2 to M7 used, 0 DRC and router violations | 018 |
+| static IR drop | at most 3% per rail | 0.74% (5.2 mV), fed at the chip's drop points, spares' leakage included | 018 |
+| size | about 51,000 placed cells (an estimate) | 37,855 placed (37,833 in 1.0), spares not counted; the layout holds the 1.1 synthesis (34,186 cells) with the metal fix, and the 1.3 RTL synthesizes to 34,005 cells, against which sign-off proves the final netlist; `EB_DEPTH` 48 is the largest allowed and nothing was added (specification, Size) | 018 |
 | ECO size, 1.1 | goals set from the patch | 34 added (at most 55), 12 removed (at most 62), 109 nets rerouted (at most 166) | 012 |
-| spare cells, 1.2 | about 1% to 2% of the placed cells, every unit's region, metal-only use | 554 cells (416 gates, 60 flip-flops, 78 ties) in 13 islands, 1.46% of the count, 0.83% of the cell area; every register within 51.7 um of a spare of each kind (bound 55 um) | 015 |
-| spare stage size | goals set from the plan | 554 added (at most 554), 0 removed, moved or resized, 110 nets rerouted (at most 264) | 015 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC per mode | built from the spare database; abstract equal to 1.1's (and 1.0's); SDC read-back within 6.4 ps of sign-off with 0 unconstrained endpoints in both modes at SS and FF; model arcs within 1 ps except one safe-side gap | 015 |
+| spare cells, 1.2 | about 1% to 2% of the placed cells, every unit's region, metal-only use | 554 cells (416 gates, 60 flip-flops, 78 ties) in 13 islands, 1.46% of the count, 0.83% of the cell area; every register within 51.7 um of a spare of each kind (bound 55 um), also over the spares left after 1.3 | 018 |
+| spare stage size, 1.2 | goals set from the plan | 554 added (at most 554), 0 removed, moved or resized, 110 nets rerouted (at most 264) | 015 |
+| queue occupancy, 1.3 | status record field, checked at the port and in a unit bench | bits 96:88; 12 bench runs pass on the 1.3 RTL, synthesis and final netlist, saturate and drops fail on 1.2's RTL and netlist; unit bench exact on 1,464 status records, planted fault caught; mutants 30 of 30 and 20 of 20, coverage 100% | 018 |
+| metal-only fix, 1.3 | no cell added, removed, moved or resized; planned masks only | 0 / 0 / 0 / 0, 45 nets rerouted (at most 45), 16 spares used; masks M1 V1 M2 V2 M3 V3 M4 only; new paths +138.5 ps setup (SS), +88.8 ps hold (FF); every connection under the 55 um bound, planned 39.9 um and routed 46.3 um at most | 018 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC per mode | built from the 1.3 database; abstract equal to 1.2's (and 1.1's and 1.0's); SDC read-back within 6.4 ps of sign-off with 0 unconstrained endpoints in both modes at SS and FF; model arcs within 1 ps except one safe-side gap | 018 |
 
 The per-lane Gray bus table, the clock insertion per clock and corner, the pin
 table, the feed points and what changed for the integrator are in
@@ -76,12 +83,14 @@ table, the feed points and what changed for the integrator are in
 
 Closed: the specification and interface (`doc/`), the Murphi models of the
 bank pipeline and the alignment protocol, the reference model and the
-self-checking testbench (release 1.1: 12 runs, mutants 30 of 30 and 20 of 20,
-coverage 100%, and a rate sweep of 22 runs), synthesis and the placed netlist
-proved equal to the RTL, the layout to GDS with its ECO stage, release 1.0,
-the release 1.1 ECO with its own sign-off configuration, the release 1.2
-spare cells with theirs, the hand-off views of the three releases with their
-checks, and the project's checks on the three layouts.
+self-checking testbench (release 1.3: 12 runs, mutants 30 of 30 and 20 of 20,
+coverage 100%; release 1.1: a rate sweep of 22 runs), the collector's unit
+bench of release 1.3, synthesis and the placed netlist proved equal to the
+RTL, the layout to GDS with its ECO stage, release 1.0, the release 1.1 ECO,
+the release 1.2 spare cells and the release 1.3 metal-only fix, each with its
+own sign-off configuration, the hand-off views of the four releases with their
+checks, the project's checks on the four layouts, and the mask list of the
+fix.
 
 Open: nothing. `signoff/pending` holds no row.
 
@@ -106,8 +115,22 @@ Known weaknesses, stated in the specification and the integration notes:
 - the ECO costs 7.7 ps of setup at func SS, on a net that a new gate loads
   across the aligner (run 011);
 - the spares' distance figure (at most 51.7 um from any register to a spare
-  of each kind) ignores the SRAMs as obstacles, and no fix has yet been made
-  with a spare.
+  of each kind) ignores the SRAMs as obstacles: the release 1.3 fix's wires
+  run over bank 7's SRAM and came out up to 11 um longer than planned (run
+  017);
+- the release 1.3 fix spends 150 to 270 ps of setup at the status bits'
+  endpoints on two 35 um wires and one or two x1 gates; the least left is
+  +138.5 ps at SS, above the block's worst, and the placement estimate that
+  judges the stage was 60 to 70 ps optimistic (run 017);
+- the top-level testbench bounds the occupancy, and checks it exactly only
+  behind a held backlog or on a quiet block; the collector's unit bench checks
+  every status record exactly;
+- mutant draws other than sign-off's own (seeds 1 to 4) left 16 survivors in
+  release 1.0 logic, one draw catching 25 of 30, one under sign-off's bar;
+  each now fails a unit check (`make mutant-survivors`), two of them only at
+  their own module's ports because they are equivalent at the unit's, and
+  count bits 14 and 15 of banks 2 to 7 are still reached by no unit test
+  (run 017).
 
 ## Build and test
 
@@ -121,11 +144,15 @@ synthesis, the flow through legal placement, the floorplan and scan checks
 with their planted faults, the equivalence check of the placed netlist against
 the RTL, `signoff run --early` on the placed DEF, the project checks that need
 no clock tree with their planted faults, the four-state run, the latency
-check, the unit benches, the release 1.1 sources (`make eco-ci`: the
+check, the unit benches with the checks that kill the survivors of extra
+mutant draws (`make mutant-survivors`), the release 1.1 sources (`make eco-ci`: the
 patched bench, mutants and coverage, the rate sweeps of the 1.1 and 1.0 RTL
-and their planted faults), and the spare check's planted faults
-(`make spare-check-bad`). The spare check itself needs the routed layout,
-so it runs in `make signoff`.
+and their planted faults), the spare check's planted faults
+(`make spare-check-bad`), and the release 1.3 sources (`make metal-ci`: the
+collector's unit bench and its planted fault, the spares-in-use check's
+planted fault, the 1.3 bench on the 1.2 RTL, which must fail, and the bench,
+mutants and coverage on the 1.3 RTL). The checks that need a routed layout
+run in `make signoff`.
 
 `make signoff` rebuilds every result from a clean checkout: synthesis, the
 release 1.0 layout to GDS with its ECO stage and its hand-off views under
@@ -133,11 +160,13 @@ release 1.0 layout to GDS with its ECO stage and its hand-off views under
 synthesis and the functional ECO on the released database (`make eco-layout`)
 with its views under `build/handoff_eco/`, the release 1.2 spare cells on the
 1.1 database (`make spare-layout`) with its views under
-`build/handoff_spare/`, the project's checks and their planted faults on the
-three layouts, then `signoff run` on `signoff/rha.toml`,
-`signoff/rha_eco.toml` and `signoff/rha_spare.toml` side by side at 4 jobs
-each, then the read-back of each hand-off SDC against its sign-off and the
-size tables.
+`build/handoff_spare/`, the release 1.3 sources, synthesis and metal-only fix
+on the 1.2 database (`make metal-layout-all`) with its views under
+`build/handoff_metal/`, the project's checks and their planted faults on the
+four layouts, then `signoff run` on `signoff/rha.toml` and
+`signoff/rha_eco.toml` side by side at 6 jobs each, then on
+`signoff/rha_spare.toml` and `signoff/rha_metal.toml` the same way, then the
+read-back of each hand-off SDC against its sign-off and the size tables.
 `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make model`
 runs the two Murphi models (outside CI).
 
@@ -153,12 +182,12 @@ never committed.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file (frozen at release 1.0) |
-| `eco/` | release 1.1 patches against the released RTL, bench and design description |
+| `eco/` | release 1.1 patches against the released RTL, bench and design description; release 1.3 patches (`eco/metal/`) on top of them, with the model's |
 | `tb/`, `tests/` | testbench (frozen at release 1.0), latency monitor, cases of each release, unit benches, check inputs |
 | `model/` | Python reference model, case generator, Murphi models |
 | `constraints/` | SDC for the functional and scan shift modes |
-| `flow/` | floorplan, pins, power grid, scan, placement, clock trees, routing, ECO stages, the spare plan (`spares.toml`) and stage, hand-off views |
-| `mk/` | make rules of the hand-off checks, the latency check, the release 1.1 ECO and the release 1.2 spares |
+| `flow/` | floorplan, pins, power grid, scan, placement, clock trees, routing, ECO stages, the spare plan (`spares.toml`) and stage, the metal fix plan (`metal.toml`) and stage, hand-off views |
+| `mk/` | make rules of the hand-off checks, the latency check, the release 1.1 ECO, the release 1.2 spares and the release 1.3 fix |
 | `scripts/` | the project's own checks and table generators |
 | `signoff/` | sign-off configuration, locked limits, feed points, open items, model gap allowance |
 | `doc/` | specification, interface, review table, models, integration notes, release note |
