@@ -32,10 +32,10 @@ PASS (run 019). Nothing is open. The release note, with the mask list, is
 
 ![New wiring of release 1.3](doc/img/rha_metal.png)
 
-*Release 1.3: the 45 rerouted nets highlighted over the cells, running from
-the status island by the queue count registers (east) across the top of bank
-7's SRAM to the nine buffers by the collect registers (west). The close view
-is `doc/img/rha_metal_close.png`.*
+*Release 1.3: the 45 rerouted nets highlighted on the die, where they cross
+the top of bank 7's SRAM between the status island by the queue count
+registers (east) and the nine buffers by the collect registers (west). The
+close view with the cells is `doc/img/rha_metal_close.png`.*
 
 Releases 1.0 (commit 8ceb05e, runs 009 and 010), 1.1 (commit 3856991, runs
 012 and 013) and 1.2 (commit d7dbe52, runs 015 and 016) still rebuild from
