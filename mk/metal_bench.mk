@@ -20,6 +20,8 @@ METAL_BENCH_MACROS := $(SIM_MACRO_DIR)/fakeram_256x64.v $(SIM_MACRO_DIR)/fakeram
 METAL_BENCH_OUT ?= $(METAL_BENCH_DIR)
 METAL_BENCH_SOURCES ?= $(METAL_RTL_FILES)
 METAL_BENCH_SIM ?= SIM_RUN
+METAL_BENCH_PERIOD_NS ?= 0.941
+METAL_BENCH_PLUSARGS ?=
 
 .PHONY: metal-bench metal-bench-runs metal-bench-summary metal-bench-released metal-bench-netlist metal-bench-netlist-1v3
 
@@ -37,7 +39,7 @@ metal-bench-runs:
 $(METAL_BENCH_OUT)/%.result:
 	@mkdir -p $(@D)
 	@timeout $(METAL_BENCH_TIMEOUT_S) $(call $(METAL_BENCH_SIM),$(TB_TOP),$(METAL_BENCH_SOURCES) $(METAL_TB_FILES),\
-	    +test=$* +period_ns=0.941) > $(@:.result=.log) 2>&1; status=$$?; last=$$(tail -n 1 $(@:.result=.log)); \
+	    +test=$* $(METAL_BENCH_PLUSARGS) +period_ns=$(METAL_BENCH_PERIOD_NS)) > $(@:.result=.log) 2>&1; status=$$?; last=$$(tail -n 1 $(@:.result=.log)); \
 	    if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "$* PASS" > $@; \
 	    else echo "$* FAIL (exit $$status) $$(grep -m 1 'BENCH FAIL' $(@:.result=.log) || echo "$$last")" > $@; fi
 
