@@ -16,6 +16,12 @@ REPORTS := $(FLOW_BUILD)/reports/asap7/rha/base
 LOGS    := $(FLOW_BUILD)/logs/asap7/rha/base
 INPUTS  := $(FLOW_BUILD)/inputs
 CONFIG  := $(FLOW_DIR)/config.mk
+# A grade's layout names its own config and the scripts that differ from the
+# base grade's on make's command line (mk/g1250.mk).
+CONFIG_FILES ?= $(CONFIG)
+OUTLINE_TCL  ?= $(FLOW_DIR)/floorplan.tcl
+MACROS_TCL   ?= $(FLOW_DIR)/macros.tcl
+LEGAL_FILES  ?= $(FLOW_DIR)/release_regions.tcl $(FLOW_DIR)/connect_supplies.tcl
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CONFIG) FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(FLOW_BUILD) \
@@ -24,7 +30,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 RUN_SCRIPT = $(ORFS) run RUN_SCRIPT=
 
-.PHONY: flow-place flow-floorplan flow-placed flow-cts flow-grt flow-route flow-final flow-handoff flow-ir flow-report flow-check flow-check-bad flow-placed-bad flow-route-bad flow-clean FORCE
+.PHONY: flow-run-script flow-place flow-floorplan flow-placed flow-cts flow-grt flow-route flow-final flow-handoff flow-ir flow-report flow-check flow-check-bad flow-placed-bad flow-route-bad flow-clean FORCE
 FORCE:
 
 # CONTENT STAMPS
@@ -32,7 +38,7 @@ FORCE:
 # the checksums of the stage's files and the config sections that it reads,
 # and is rewritten only when that text differs, so make's time order follows
 # content.
-section = $(shell awk '/^\# [A-Z][A-Z ]+$$/ {keep = index(" $(1) ", " " substr($$0, 3) " ")} keep' $(CONFIG))
+section = $(shell awk 'FNR == 1 {keep = 0} /^\# [A-Z][A-Z ]+$$/ {keep = index(" $(1) ", " " substr($$0, 3) " ")} keep' $(CONFIG_FILES))
 common  = DESIGN LIBRARIES
 
 define stamp
@@ -45,15 +51,15 @@ endef
 
 # STAGES
 $(eval $(call stamp,synth,$(NETLIST) $(FLOW_SDC),))
-$(eval $(call stamp,outline,$(RESULTS)/1_synth.odb $(FLOW_DIR)/floorplan.tcl,))
+$(eval $(call stamp,outline,$(RESULTS)/1_synth.odb $(OUTLINE_TCL),))
 $(eval $(call stamp,floorplan,$(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc $(FLOW_BUILD)/outline/core_area $(FLOW_BUILD)/outline/die_area $(FLOW_DIR)/scan_swap.tcl,FLOORPLAN))
-$(eval $(call stamp,macros,$(RESULTS)/2_1_floorplan.odb $(FLOW_DIR)/macros.tcl,MACROS))
+$(eval $(call stamp,macros,$(RESULTS)/2_1_floorplan.odb $(MACROS_TCL),MACROS))
 $(eval $(call stamp,taps,$(RESULTS)/2_2_floorplan_macro.odb,MACROS))
 $(eval $(call stamp,pdn,$(RESULTS)/2_3_floorplan_tapcell.odb $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/post_pdn.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/clock_roots.tcl $(FLOW_DIR)/lane_regions.tcl $(FLOW_DIR)/power_feeds.tcl,POWER GRID AND PINS))
 $(eval $(call stamp,stitch,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(FLOW_DIR)/scan_stitch.tcl,PLACEMENT))
 $(eval $(call stamp,global,$(RESULTS)/3_2_place_iop.odb $(RESULTS)/2_floorplan.sdc,PLACEMENT))
 $(eval $(call stamp,resize,$(RESULTS)/3_3_place_gp.odb $(RESULTS)/2_floorplan.sdc,PLACEMENT))
-$(eval $(call stamp,legal,$(RESULTS)/3_4_place_resized.odb $(RESULTS)/2_floorplan.sdc $(FLOW_DIR)/release_regions.tcl $(FLOW_DIR)/connect_supplies.tcl,PLACEMENT))
+$(eval $(call stamp,legal,$(RESULTS)/3_4_place_resized.odb $(RESULTS)/2_floorplan.sdc $(LEGAL_FILES),PLACEMENT))
 $(eval $(call stamp,cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(FLOW_SDC) $(SHIFT_SDC) $(FLOW_DIR)/clock_tree_pre.tcl $(FLOW_DIR)/clock_tree_post.tcl $(FLOW_DIR)/scan_clock.tcl $(FLOW_DIR)/scan_branches.tcl $(wildcard $(PROJECT_DIR)/tools/hooks/clock_tree.tcl $(PROJECT_DIR)/tools/hooks/scan_clock.tcl $(PROJECT_DIR)/tools/hooks/repair.tcl),CLOCK TREE))
 $(eval $(call stamp,grt,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(FLOW_DIR)/global_route_post.tcl $(wildcard $(PROJECT_DIR)/tools/hooks/repair.tcl),GLOBAL ROUTE))
 $(eval $(call stamp,route,$(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(FLOW_SDC) $(SHIFT_SDC) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/scan_branches.tcl $(wildcard $(PROJECT_DIR)/tools/hooks/repair.tcl),))
@@ -68,7 +74,7 @@ $(RESULTS)/1_synth.odb: $(INPUTS)/synth.sum
 
 $(FLOW_BUILD)/outline/core_area $(FLOW_BUILD)/outline/die_area &: $(INPUTS)/outline.sum
 	mkdir -p $(FLOW_BUILD)/outline
-	OUTLINE_DIR=$(FLOW_BUILD)/outline $(RUN_SCRIPT)$(FLOW_DIR)/floorplan.tcl RUN_LOG_NAME_STEM=2_0_outline
+	OUTLINE_DIR=$(FLOW_BUILD)/outline $(RUN_SCRIPT)$(OUTLINE_TCL) RUN_LOG_NAME_STEM=2_0_outline
 
 $(RESULTS)/2_1_floorplan.odb: $(INPUTS)/floorplan.sum
 	$(ORFS) do-2_1_floorplan do-2_floorplan.sdc
@@ -256,6 +262,11 @@ flow-route-bad:
 	@if ( $(call route_clean,$(BAD_ROUTE)) ); then echo "flow-route-bad: the faulty report passed"; exit 1; fi
 	@test -f $(BAD_ROUTE) || { echo "flow-route-bad: $(BAD_ROUTE) is missing"; exit 1; }
 	@echo "flow-route-bad: the planted violation was found"
+
+# One script of the caller's in the flow's environment: make flow-run-script FLOW_SCRIPT=FILE FLOW_LOG_STEM=NAME
+flow-run-script:
+	@test -n "$(FLOW_SCRIPT)" -a -n "$(FLOW_LOG_STEM)" || { echo "flow-run-script: give FLOW_SCRIPT and FLOW_LOG_STEM"; exit 1; }
+	$(RUN_SCRIPT)$(FLOW_SCRIPT) RUN_LOG_NAME_STEM=$(FLOW_LOG_STEM)
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects \
