@@ -22,6 +22,8 @@ CONFIG_FILES ?= $(CONFIG)
 OUTLINE_TCL  ?= $(FLOW_DIR)/floorplan.tcl
 MACROS_TCL   ?= $(FLOW_DIR)/macros.tcl
 LEGAL_FILES  ?= $(FLOW_DIR)/release_regions.tcl $(FLOW_DIR)/connect_supplies.tcl
+# A last ECO script on the routed database, after the functional and shift rounds.
+ROUTE_LAST_ECO ?=
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CONFIG) FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(FLOW_BUILD) \
@@ -62,7 +64,7 @@ $(eval $(call stamp,resize,$(RESULTS)/3_3_place_gp.odb $(RESULTS)/2_floorplan.sd
 $(eval $(call stamp,legal,$(RESULTS)/3_4_place_resized.odb $(RESULTS)/2_floorplan.sdc $(LEGAL_FILES),PLACEMENT))
 $(eval $(call stamp,cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(FLOW_SDC) $(SHIFT_SDC) $(FLOW_DIR)/clock_tree_pre.tcl $(FLOW_DIR)/clock_tree_post.tcl $(FLOW_DIR)/scan_clock.tcl $(FLOW_DIR)/scan_branches.tcl $(wildcard $(PROJECT_DIR)/tools/hooks/clock_tree.tcl $(PROJECT_DIR)/tools/hooks/scan_clock.tcl $(PROJECT_DIR)/tools/hooks/repair.tcl),CLOCK TREE))
 $(eval $(call stamp,grt,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(FLOW_DIR)/global_route_post.tcl $(wildcard $(PROJECT_DIR)/tools/hooks/repair.tcl),GLOBAL ROUTE))
-$(eval $(call stamp,route,$(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(FLOW_SDC) $(SHIFT_SDC) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/scan_branches.tcl $(wildcard $(PROJECT_DIR)/tools/hooks/repair.tcl),))
+$(eval $(call stamp,route,$(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(FLOW_SDC) $(SHIFT_SDC) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/scan_branches.tcl $(wildcard $(PROJECT_DIR)/tools/hooks/repair.tcl) $(ROUTE_LAST_ECO),))
 $(eval $(call stamp,final,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc,))
 $(eval $(call stamp,placed,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(FLOW_SDC) $(FLOW_DIR)/placed_checks.tcl,))
 
@@ -140,7 +142,9 @@ $(RESULTS)/5_route.odb: $(INPUTS)/route.sum
 		$(RUN_SCRIPT)$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_func
 	ECO_INPUT=5_4_eco_func.odb ECO_OUTPUT=5_5_eco_shift.odb ECO_SDC=$(SHIFT_SDC) \
 		$(RUN_SCRIPT)$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_shift
-	cp $(RESULTS)/5_5_eco_shift.odb $@
+	$(if $(ROUTE_LAST_ECO),ECO_INPUT=5_5_eco_shift.odb ECO_OUTPUT=5_6_eco_last.odb ECO_SDC=$(SHIFT_SDC) \
+		$(RUN_SCRIPT)$(ROUTE_LAST_ECO) RUN_LOG_NAME_STEM=5_6_eco_last)
+	cp $(RESULTS)/$(if $(ROUTE_LAST_ECO),5_6_eco_last,5_5_eco_shift).odb $@
 	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
 
 $(RESULTS)/6_final.def: $(INPUTS)/final.sum
