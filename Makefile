@@ -14,7 +14,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: ci test-model lint-rtl lint-rtl-bad signoff-ci eco-ci signoff-early equiv-ci model signoff clean
 
 # LANDING CHECKS
-ci: test-model lint-rtl lint-rtl-bad signoff-ci synth flow-placed equiv-ci signoff-early flow-check flow-check-bad flow-placed-bad checks-bad-ci check-xcheck check-latency unit-benches unit-blocks mutant-survivors bench-bad eco-ci spare-check-bad metal-ci
+ci: test-model lint-rtl lint-rtl-bad signoff-ci synth flow-placed equiv-ci signoff-early flow-check flow-check-bad flow-placed-bad checks-bad-ci check-xcheck check-latency unit-benches unit-blocks mutant-survivors bench-bad eco-ci spare-check-bad metal-ci g1250-ci
 	@echo "ci: every landing check passed"
 
 test-model:
@@ -61,13 +61,14 @@ signoff-early: flow-placed
 # Every result is rebuilt from the committed files: synthesis, the release 1.0
 # layout to GDS with its ECO stage and the hand-off views, the release 1.1
 # functional ECO on that database, the release 1.2 spare cells on the 1.1
-# database and the release 1.3 metal-only fix on the 1.2 database, each with
-# its own views. The project's checks and their planted faults run on all four
-# layouts. The four sign-off runs go two at a time with a fixed job count each,
-# which keeps the peak memory near that of two runs. The hand-off SDC checks
-# and the size tables compare with the sign-off runs' figures, so they come
-# after them. Only the lines that start sub-makes carry $(MAKE), so that
-# make -n signoff runs no sign-off.
+# database, the release 1.3 metal-only fix on the 1.2 database and the release
+# 2.0 layout of the 1.25 GHz grade, each with its own views. The project's
+# checks and their planted faults run on all five layouts. The sign-off runs
+# go two at a time with a fixed job count each, which keeps the peak memory
+# near that of two runs, and the grade's last, alone at twice the count. The
+# hand-off SDC checks and the size tables compare with the sign-off runs'
+# figures, so they come after them. Only the lines that start sub-makes carry
+# $(MAKE), so that make -n signoff runs no sign-off.
 CONFIG_ECO   := signoff/rha_eco.toml
 CONFIG_SPARE := signoff/rha_spare.toml
 CONFIG_METAL := signoff/rha_metal.toml
@@ -84,17 +85,25 @@ status=0; \
     [ $$status -eq 0 ] || echo signoff >> $(SO_STATUS)/failed
 endef
 
-signoff: synth flow-final flow-handoff eco-layout-all eco-handoff spare-layout-all spare-handoff metal-synth metal-layout-all metal-handoff
+# $(call signoff_one,NAME,CONFIG) runs one sign-off at twice the job count.
+define signoff_one
+$(SIGNOFF) run $(2) --out $(SO_BUILD)/$(1) -j $$(($(SO_JOBS) * 2)) $(SIGNOFF_FLAGS) > $(SO_BUILD)/$(1).log 2>&1 \
+    || echo signoff >> $(SO_STATUS)/failed; tail -n 45 $(SO_BUILD)/$(1).log
+endef
+
+signoff: synth flow-final flow-handoff eco-layout-all eco-handoff spare-layout-all spare-handoff metal-synth metal-layout-all metal-handoff \
+         g1250-handoff g1250-paths
 	@rm -rf $(SO_STATUS) && mkdir -p $(SO_STATUS)
 	$(MAKE) -k checks checks-bad flow-route-bad eco-checks eco-checks-bad-all spare-checks spare-checks-bad-all \
-	    metal-checks metal-checks-bad-all metal-bench-released metal-bench-netlist \
+	    metal-checks metal-checks-bad-all metal-bench-released metal-bench-netlist g1250-checks g1250-checks-bad-all \
 	    || { mkdir -p $(SO_STATUS); echo checks > $(SO_STATUS)/failed; }
 	$(call signoff_pair,rha,$(CONFIG_SO),rha_eco,$(CONFIG_ECO))
 	$(call signoff_pair,rha_spare,$(CONFIG_SPARE),rha_metal,$(CONFIG_METAL))
-	$(MAKE) -k checks-after eco-checks-after spare-checks-after metal-checks-after \
+	$(call signoff_one,rha_1250,$(CONFIG_1250))
+	$(MAKE) -k checks-after eco-checks-after spare-checks-after metal-checks-after g1250-checks-after \
 	    || { mkdir -p $(SO_STATUS); echo checks-after >> $(SO_STATUS)/failed; }
 	@if [ -f $(SO_STATUS)/failed ]; then echo "make signoff: failed in $$(tr '\n' ' ' < $(SO_STATUS)/failed)"; exit 1; fi
-	@echo "make signoff: the four releases signed off and every project check passed"
+	@echo "make signoff: the five configurations signed off and every project check passed"
 
 # PROTOCOL MODELS (outside CI)
 model:
@@ -114,7 +123,10 @@ CHECK_SPEF    ?= $(RESULTS)/6_final.spef
 CHECK_NETLIST ?= $(RESULTS)/1_2_yosys.v
 CHECK_THREADS ?= 2
 OPENROAD      ?= openroad
-CHECK_STA      = LAYOUT=$(CHECK_DEF) SPEF=$(CHECK_SPEF) EB_DEPTH=$(EB_DEPTH) timeout 1800 $(OPENROAD) -no_init -no_splash \
+# CHECK_FUNC_SDC names another grade's functional constraints.
+CHECK_FUNC_SDC ?=
+CHECK_STA      = LAYOUT=$(CHECK_DEF) SPEF=$(CHECK_SPEF) EB_DEPTH=$(EB_DEPTH) $(if $(CHECK_FUNC_SDC),SDC_func=$(CHECK_FUNC_SDC)) \
+                 timeout 1800 $(OPENROAD) -no_init -no_splash \
                  -threads $(CHECK_THREADS) -exit
 SCAN_DIR      := $(CHECKS_DIR)/scan
 SCAN_NETLIST  := $(SCAN_DIR)/rha_stitched.v

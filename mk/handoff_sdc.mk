@@ -23,9 +23,14 @@ HANDOFF_CHECK_DIR ?= $(CHECKS_DIR)/handoff_sdc
 handoff-sdc: $(HANDOFF_SDC_FILES)
 
 # The session reads the DEF that the final stage writes with its database.
+# HANDOFF_SOURCE_SDC_func names another grade's functional constraints.
+HANDOFF_SOURCE_SDC_func ?=
+ifneq ($(HANDOFF_SOURCE_SDC_func),)
+$(HANDOFF_SDC_DIR)/rha_func.sdc: $(HANDOFF_SOURCE_SDC_func)
+endif
 $(HANDOFF_SDC_DIR)/rha_%.sdc: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_RESULTS)/6_final.spef constraints/rha_%.sdc scripts/handoff_sdc.tcl
 	@mkdir -p $(HANDOFF_CHECK_DIR)
-	LAYOUT=$(HANDOFF_RESULTS)/6_final.def SPEF=$(HANDOFF_RESULTS)/6_final.spef SDC=constraints/rha_$*.sdc HANDOFF_SDC=$(abspath $@) \
+	LAYOUT=$(HANDOFF_RESULTS)/6_final.def SPEF=$(HANDOFF_RESULTS)/6_final.spef SDC=$(or $(HANDOFF_SOURCE_SDC_$*),constraints/rha_$*.sdc) HANDOFF_SDC=$(abspath $@) \
 	    SLOW_LIBS="$(call handoff_libs,SS)" FAST_LIBS="$(call handoff_libs,FF)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	    timeout 1800 $(OPENROAD_EXE) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_sdc.tcl \
 	    > $(HANDOFF_CHECK_DIR)/write_$*.log 2>&1 || { tail -n 20 $(HANDOFF_CHECK_DIR)/write_$*.log; rm -f $@; exit 1; }

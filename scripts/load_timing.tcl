@@ -26,7 +26,8 @@ set platform_dir [setting PLATFORM_DIR $flow_home/platforms/asap7]
 set layout [required_file LAYOUT]
 set mode [setting MODE func]
 set corner [setting CORNER slow]
-set sdc_file [setting SDC $project_dir/constraints/rha_$mode.sdc]
+# SDC_func or SDC_shift names another grade's constraints for one mode.
+set sdc_file [setting SDC [setting SDC_$mode $project_dir/constraints/rha_$mode.sdc]]
 if {![file readable $sdc_file]} {
   fail_to_run "constraints $sdc_file cannot be read"
 }
