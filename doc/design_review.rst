@@ -7,9 +7,12 @@ through it and reported the faults that they could show. Rows R1 to R12 come
 from that review. Rows S1 to S3 come from a second review of the changed
 plan, and each of them held for it. Row C1 lists the cases that the release
 1.3 change (the queue occupancy in status records) must get right, written
-down with its definition before the RTL patch. Every fix is now part of Mannheim-RHA
-specification, and the last column names the testbench run or layout report
-that shows it.
+down with its definition before the RTL patch. Every fix of these rows is now
+part of Mannheim-RHA specification, and the last column names the testbench
+run or layout report that shows it. Rows G1 to G9 are the failing cases of
+the 1.25 GHz grade (release 2.0), found when the specification's figures were
+derived again at 0.800 ns (Mannheim-RHA specification, 1.25 GHz grade), and
+rows G10 and G11 the two that the grade's first sign-off found (run 021).
 
 .. list-table::
    :header-rows: 1
@@ -188,3 +191,114 @@ that shows it.
      - collector unit bench (``make metal-unit``, each case counted);
        test=saturate and test=drops of the release 1.3 bench, which fail on
        release 1.2's RTL and final netlist
+   * - G1
+     - The throughput goal is set at the grade's nominal line rate, 625
+       records/us. A correct design delivers 625.19 x 2047/2048 = 624.88 M
+       records/s at +300 ppm with a marker every 2,048 words, and the bench
+       reports 624.
+     - serious
+     - The goal is 624, the bench's figure rounded down, as 531 was at the
+       base grade.
+     - test=workload at the grade, ``bench_records_per_us`` 624 against
+       the goal of 624 (runs 021 and 022)
+   * - G2
+     - rxclkN is timed at its nominal 1.600 ns. The bench drives the lanes
+       at +300 ppm (1.59952 ns), faster than the timed period, so sign-off's
+       power check fails and every rxclkN path is timed about 0.5 ps too
+       kindly.
+     - serious
+     - The locked limits, the grade's constraints and its design
+       description time the recovered clocks at 1.599 ns, +300 ppm rounded
+       down to the picosecond, as the base grade's 1.881 ns.
+     - sign-off's power and timing checks at 1.599 ns (runs 021 and 022)
+   * - G3
+     - The grade's synthesis has another cell area, and the base grade's
+       floorplan sizes the core from the netlist's area. The core box and
+       every macro move.
+     - serious
+     - The grade's outline and macro scripts take release 1.0's die and core
+       boxes and macro origins as fixed figures.
+     - ``make g1250-floorplan``: die, rows and macro places equal to
+       release 1.0's (runs 020 and 022), and ``make g1250-floorplan-bad``
+       fails on a copy with bank 3's SRAM moved one M4 pitch
+   * - G4
+     - Upsizing for the shorter cycle adds more than about 4% of cell area,
+       and the fixed core no longer starts at 54% within one point.
+     - serious
+     - Synthesis stays within 6,000 to 6,490 um2 of cells on the fixed
+       24,573.5 um2 core, against 6,245 um2 at release 1.0.
+     - the outline check on the grade's synthesis, 6,333.8 um2 of cells
+       and 54.35% on the fixed core (run 020)
+   * - G5
+     - The grade's layout, left on the default build folder, writes over
+       release 1.0's final DEF and the power feed points that release 1.0's
+       sign-off compares with its committed copy.
+     - serious
+     - The grade's synthesis, layout, hand-off views and checks have folders
+       of their own, and nothing of the grade writes where a 1.x
+       configuration reads.
+     - ``make signoff`` in a clean clone with the 1.x DEFs byte-identical to
+       those of their runs (run 022)
+   * - G6
+     - SLVT cells on the registers of the counter loop shorten their clock
+       to output and eat the 3.3 ps of hold margin at FF that releases 1.0
+       to 1.3 have.
+     - serious
+     - Hold is repaired at FF after every swap to SLVT, in both modes.
+     - hold at FF, +3.0 ps in both modes with 46 SLVT registers (run 021,
+       second sign-off)
+   * - G7
+     - Timed at 0.800 ns, the 1.3 layout misses setup by about 31 ps
+       (+109.7 ps at 0.941 ns). The counter loop's time for select, forward
+       and increment falls from about 515 to about 380 ps, and run 007 shows
+       the loop only to at least -23.3 ps at the grade.
+     - serious
+     - The grade is synthesized and laid out against its own constraints.
+       The loop stays one core cycle, because back-to-back activations to
+       one row cannot be pipelined around it.
+     - setup at SS in func mode, +53.9 ps, the bank loop at +48.1 ps in the
+       flow's timer (run 021)
+   * - G8
+     - Falling-edge capture of the lane inputs, the base grade's fallback
+       for lane input hold, puts the capture edge 0.5 ps before the latest
+       lane data at 1.599 ns, where it was about 140 ps after it at
+       1.881 ns.
+     - minor
+     - None at the grade. Lane input hold is met on the rising edge with
+       delay cells, as in run 007.
+     - lane input setup and hold at SS and FF in sign-off's slack check
+       (run 021), lane inputs at +578.5 ps setup in the flow's timer
+   * - G9
+     - The bench cases were generated at the base grade's periods, with
+       event times in ps. At the grade test=pause stops the clock for 2.35
+       and 1.18 words in place of 2 and 1, the reset sweeps fall at other
+       phases of the cycles, and the held backlog of test=drops ends
+       elsewhere in the traffic. Runs can pass without covering their cases
+       or fail on a correct design.
+     - serious
+     - The grade gets cases generated at 1.600 ns words and 0.800 ns core
+       cycles, in a folder of its own.
+     - the grade's bench on ``tests/cases_1250``, 12 runs passing on the
+       RTL, the synthesis and the final netlist (sign-off's bench and
+       gatesim, run 021)
+   * - G10
+     - A status record is built eight core cycles after its slot is read,
+       with the lock-loss count of that cycle. The case generator's pause
+       search has no distance rule from a status request, and at the grade's
+       slower phase drift it put a clock pause on the slot after one, so
+       test=pause failed on a correct design.
+     - serious
+     - The grade's generator keeps each pause 64 words or more after the
+       last status request. At the base periods it writes release 1.3's
+       cases unchanged.
+     - test=pause on ``tests/cases_1250`` (run 021), and ``make test-model``
+       (the committed cases equal the generator's)
+   * - G11
+     - In shift mode the lane-to-core crossings are timed for hold between
+       the lane trees and the core tree. Sign-off's extraction reads the
+       core trunk about 10 ps slower at FF than the flow's, so four
+       ``wr_gray`` paths missed hold by up to 4.2 ps.
+     - serious
+     - A last ECO round on the routed database holds those capture pins
+       10 ps further from hold and repairs them with delay cells.
+     - hold at FF in shift mode, +3.0 ps (run 021, second sign-off)

@@ -25,6 +25,85 @@ beside them, against the requirements' estimate of about 51,000, with the
 elastic buffers at their largest allowed depth and no logic added or cut (Mannheim-RHA specification, Size). The known weaknesses
 are listed at the end of these notes.
 
+The 1.25 GHz grade (release 2.0)
+--------------------------------
+
+Release 2.0 is a faster grade of the same block for testers whose capture
+links run at 20 Gb/s per lane. It is release 1.3's function, synthesized and
+laid out again for clk_core at 1.25 GHz, and it drops into the base grade's
+place in the strip: its LEF abstract has release 1.3's outline, pins, pin
+layers and pin positions (``make g1250-checks``, which fails on a copy with
+one lane pin moved), and its power feed points are the base grade's. It has
+a sign-off configuration of its own, ``signoff/rha_1250.toml``, and hand-off
+views under ``build/handoff_1250/``. Figures are from run 021 and the
+project's checks on its layout.
+
+=================================  =========================  =========================
+Item                               Base grade (1.0 to 1.3)    1.25 GHz grade (2.0)
+=================================  =========================  =========================
+``clk_core``                       0.941 ns (1.0625 GHz)      0.800 ns (1.25 GHz)
+``rxclk0..3``, timed at +300 ppm   1.881 ns (531.25 MHz)      1.599 ns (625 MHz)
+``scan_clk``                       10 ns                      10 ns
+throughput at +300 ppm             531 records/us             624 records/us
+fail-capture latency               11 core cycles, 10.4 ns    11 core cycles, 8.8 ns
+worst setup at SS                  +109.7 ps (func)           +53.9 ps (func)
+worst hold at FF                   +3.3 ps                    +3.0 ps (both modes)
+``res_*`` output setup at SS       +210 ps                    +74.0 ps
+``res_ready`` input setup at SS    met                        +85.0 ps
+SRAM loads counted                 3.5 mW, 6.0 mW (queue)     4.12 mW, 7.06 mW (queue)
+power on the workload at TT        68.7 mW                    80.5 mW
+static drop, worst rail            0.74%                      0.87% (6.06 mV)
+SLVT share                         5.32%                      5.69%
+placed cells                       37,855 and 554 spares      38,709 and 554 spares
+=================================  =========================  =========================
+
+The port budgets are the base grade's absolute figures (470 ps output delay
+on ``res_data`` and ``res_valid``, 400 ps input delay on ``res_ready``,
+lane inputs valid 100 to 800 ps after rxclkN), so the block keeps less of the
+shorter cycle at the result port. The functional scan pins take 40% of the
+core period, 320 ps. The shift mode is the base grade's. The grade's
+``res_*`` figures are from the flow's timer on the final layout
+(``make g1250-paths``), and sign-off's port timing passes with them.
+
+Clock insertion of the grade (``make g1250-checks``, late arrivals with the
+derates, ps):
+
+=============  ======  ========  ========  ========  ========
+Clock          Mode    Corner    Max       Mean      Skew
+=============  ======  ========  ========  ========  ========
+``clk_core``   func    SS        282.4     252.2     64.0
+``clk_core``   func    FF        188.1     169.7     42.2
+``rxclk0``     func    SS        146.9     135.1     31.7
+``rxclk1``     func    SS        143.9     135.5     34.7
+``rxclk2``     func    SS        140.1     133.3     26.6
+``rxclk3``     func    SS        144.0     136.0     25.5
+``rxclk0``     func    FF        94.0      85.5      23.8
+``rxclk1``     func    FF        91.6      85.6      22.7
+``rxclk2``     func    FF        88.8      83.8      17.8
+``rxclk3``     func    FF        93.7      87.4      17.6
+``scan_clk``   shift   SS        293.8     263.4     64.0
+``scan_clk``   shift   FF        193.4     172.5     47.9
+=============  ======  ========  ========  ========  ========
+
+Gray buses of the grade (worst bit delay and spread at the first stage, ps):
+
+====  =======  ==========  ==========  ===========  ===========
+Lane  Pointer  Delay SS    Delay FF    Spread SS    Spread FF
+====  =======  ==========  ==========  ===========  ===========
+0     write    171.8       81.4        20.7         10.8
+0     read     115.9       59.0        41.2         20.6
+1     write    196.5       90.1        45.3         22.8
+1     read     201.8       94.0        68.0         28.9
+2     write    208.4       96.1        19.6         9.7
+2     read     181.3       83.5        70.8         30.4
+3     write    172.6       80.0        34.6         15.0
+3     read     228.9       107.0       95.2         40.1
+====  =======  ==========  ==========  ===========  ===========
+
+The spare islands are release 1.2's, with the same cells, placed with the
+design (Mannheim-RHA specification, 1.25 GHz grade), so the grade takes
+metal-only fixes as release 1.3 did. None of them is in use.
+
 Changes in release 1.3
 ----------------------
 

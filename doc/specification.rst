@@ -1385,6 +1385,371 @@ M3, where the channel is crowded. A pin on M1 needs V1 and an M2 landing in
 any case, so five masks (M1 to M3 with V1 and V2) are the least that a
 connection to a spare can change.
 
+1.25 GHz grade
+--------------
+
+Release 2.0 is a second speed grade of the block, the 1.25 GHz grade. It is
+release 1.3's design built again by synthesis and layout with clk_core at
+1.25 GHz (0.800 ns), on the same outline, pins and pin order. The capture
+links of faster testers carry 20 Gb/s of data per lane. A lane word holds 32
+data bits beside its control flag and arrives once per recovered-clock cycle
+(Mannheim-RHA interface, Lane words), so their recovered clocks run at
+625 MHz +/-300 ppm, in the base grade's 2:1 ratio to clk_core.
+
+The pipeline, the cycle counts, the record formats, ``EB_DEPTH`` and the
+aligner's counts are release 1.3's. A figure counted in core cycles or in
+words therefore holds at the grade as it stands, and the figures restated
+here are those that rest on a period in ns. ``scan_clk`` stays at 100 MHz,
+and both grades share the shift mode's constraints, because none of their
+figures rests on the core period.
+
+Clocks
+~~~~~~
+
+=============  ================================  ================================  ===========
+Clock          Base grade                        1.25 GHz grade                    Setup
+                                                                                   uncertainty
+=============  ================================  ================================  ===========
+``clk_core``   0.941 ns (1.0625 GHz)             0.800 ns (1.25 GHz)               28 ps
+``rxclkN``     1.881 ns (531.25 MHz + 300 ppm)   1.599 ns (625 MHz + 300 ppm)      50 ps
+``scan_clk``   10 ns                             10 ns                             100 ps
+=============  ================================  ================================  ===========
+
+Hold uncertainty stays 10 ps on all clocks. At both grades the recovered
+clocks are timed at +300 ppm and rounded down to the picosecond. The base
+grade's 1,882.35 ps / 1.0003 = 1,881.8 ps gives 1.881 ns, and 1,600 ps /
+1.0003 = 1,599.52 ps gives 1.599 ns. The locked limits, the grade's
+functional constraints and its design description all use 1.599 ns. The
+testbench drives the lanes at +300 ppm (1.59952 ns), and sign-off runs the
+workload with no clock faster than the period in the constraints, so the
+rounding must go down.
+
+Budgets
+~~~~~~~
+
+These budgets are absolute and stay as they are at the base grade:
+
+- setup uncertainty of 28 ps on clk_core and 50 ps on each rxclk, and hold
+  uncertainty of 10 ps,
+- lane inputs valid 100 to 800 ps after rxclkN at the pin, a 470 ps output
+  delay on ``res_data`` and ``res_valid`` and a 400 ps input delay on
+  ``res_ready``,
+- clock skew under 80 ps and insertion delay of at most 350 ps,
+- Gray bus spread under 200 ps and delay under 500 ps, with the 500 ps
+  maximum-delay bounds on the crossings,
+- a fail-capture latency of at most 14 core cycles,
+- SLVT on at most 32% of cells,
+- the frozen 340.200 x 85.050 um outline, the pin sides and order, routing
+  on M1 to M7 and a static IR drop of at most 3% per rail.
+
+Timing is signed off at SS (0.63 V, 100 C) with 5% OCV, and hold at FF as
+well.
+
+Only the default port budget scales. It is 40% of the core period, 0.320 ns
+in place of 0.376 ns, and the scan pins take it in the functional mode. The
+neighbors' absolute budgets take a larger share of the shorter cycle. The
+table gives what they leave of one cycle inside the block, before and after
+the setup uncertainty.
+
+======================================  ====================  ====================  =========
+Port (budget)                           Base grade            1.25 GHz grade        Holds
+======================================  ====================  ====================  =========
+``res_data``, ``res_valid`` (470 ps)    471 ps, 443 ps        330 ps, 302 ps        yes
+``res_ready`` (400 ps)                  541 ps, 513 ps        400 ps, 372 ps        yes
+scan pins on clk_core (376, 320 ps)     565 ps, 537 ps        480 ps, 452 ps        yes
+scan pins on rxclkN (376, 320 ps)       1,505 ps, 1,455 ps    1,279 ps, 1,229 ps    yes
+lane inputs (800 ps after rxclkN)       1,081 ps, 1,031 ps    799 ps, 749 ps        yes
+======================================  ====================  ====================  =========
+
+The result port had +219 ps of output setup at SS in run 005. With the same
+registers by the pins that is about +78 ps at 0.800 ns.
+
+Lane input hold does not depend on the period, and run 007 meets it with
+delay cells (17.2 ps at SS and 35.3 ps at FF). Falling-edge capture, the base
+grade's fallback for that repair, no longer serves. At 1.881 ns the falling
+edge of rxclkN at the pin comes about 140 ps after the latest lane data, and
+at 1.599 ns it comes 0.5 ps before it. Setup would then rest on the lane
+tree's own delay, less the 50 ps uncertainty and the flop's setup. The grade
+must therefore meet lane input hold on the rising edge with delay cells.
+
+Rates
+~~~~~
+
+The lanes deliver at most one record per recovered-clock cycle, which is
+625 x 1.0003 = 625.19 M/s at +300 ppm. A bank takes one operation every
+second core cycle, which is 625 M/s at 0.800 ns. Records for one bank at
++300 ppm therefore arrive 0.03% faster than that bank can take them, one
+slot in 3,333 as at the base grade, and the marker and idle slots make up
+the difference. With a marker every 2,048 words, records arrive at
+625.19 x 2047/2048 = 624.88 M/s, just under the bank's rate.
+
+=============================================  ==========  ==============  =====
+Figure                                         Base grade  1.25 GHz grade  Holds
+=============================================  ==========  ==============  =====
+lane rate at +300 ppm                          531.41 M/s  625.19 M/s
+bank rate, one operation every second cycle    531.25 M/s  625.00 M/s
+records at +300 ppm, marker every 2,048 words  531.15 M/s  624.88 M/s      yes
+records at the nominal rate, same markers      530.99 M/s  624.69 M/s      yes
+goal (``bench_records_per_us``)                531         624             yes
+queue path, one record every second cycle      531.25 M/s  625.00 M/s
+backlog drain, every capture flagged, +300     0.10 M/s    0.12 M/s        yes
+ppm
+full block (262 records) emptied in that       2.6 ms      2.2 ms          yes
+traffic
+backlog drain at the nominal rate              0.26 M/s    0.31 M/s        yes
+=============================================  ==========  ==============  =====
+
+The testbench reports the figure rounded down, so the goal is 624 records
+per microsecond, as the same rule gave 531 from 531.15 at the base grade. A
+goal of 625, the nominal line rate, would fail on a correct design. Unlike
+the base grade's, the goal is also met at the nominal rate, but test=workload
+still runs at +300 ppm with the 2,048-word marker spacing, because that is
+the fastest traffic that the banks must take.
+
+Latency
+~~~~~~~
+
+The cycle counts of Pipeline and latency are unchanged.
+
+=================================================  ==================  ==================  =====
+Figure                                             Base grade          1.25 GHz grade      Holds
+=================================================  ==================  ==================  =====
+lane buffer read to the record at the port         11 cycles, 10.4 ns  11 cycles, 8.8 ns   yes
+limit                                              14 cycles, 13.2 ns  14 cycles, 11.2 ns
+pins to the edge that raises ``res_valid``         13.2 to 14.1 ns     11.2 to 12.0 ns     yes
+=================================================  ==================  ==================  =====
+
+From the pins the count adds one rxclk period (two core cycles), up to one
+core cycle to the next clk_core edge and two edges for the pointer
+synchronizer and the read, so it lies between 14 and 15 core cycles at both
+grades.
+
+The far lanes stand about 128 um from the aligner and are more likely to need
+their wire stages at 0.800 ns. The latency's three spare cycles, the 4 spare
+credits and the credit restart term of the buffer depth already count them,
+so such a stage changes no figure here.
+
+Lanes and alignment
+~~~~~~~~~~~~~~~~~~~
+
+=======================================  ======================  ======================  =====
+Figure                                   Base grade              1.25 GHz grade          Holds
+=======================================  ======================  ======================  =====
+8 words of skew at +300 ppm              15.05 ns, 16.0 cycles   12.80 ns, 16.0 cycles   yes
+marker hold window of 25 cycles          23.5 ns, 12.5 words     20.0 ns, 12.5 words     yes
+Gray delay and spread bounds (500 and    53% and 21%             63% and 25%             yes
+200 ps) as a share of the core cycle
+buffer entry written to its read (two    1.88 ns, 1.38 ns over   1.60 ns, 1.10 ns over   yes
+core cycles)                             the 0.5 ns bound        the bound
+longest gap between two words of a       3.58 cycles             3.69 cycles             yes
+running lane
+room before the 3-cycle empty rule       0.42 cycles (0.39 ns)   0.31 cycles (0.25 ns)   yes
+gap of a two-word stop, at least         4.4 cycles              4.3 cycles              yes
+pointer round trip                       4.7 and 6.6 ns,         4.0 and 5.6 ns,         yes
+                                         6 words                 6 words
+credit loop restart (8 cycles)           7.5 ns, 4 words         6.4 ns, 4 words         yes
+buffer depth needed against              23 words, margin 25     23 words, margin 25     yes
+``EB_DEPTH`` 48
+lock regained within two marker periods  7.7 us                  6.6 us                  yes
+=======================================  ======================  ======================  =====
+
+The gap terms of Alignment and lock become 2.0006 cycles for one word at
+-300 ppm (1.6005 ns against 0.800 ns), 0.06 for the 50 ps rxclk jitter, 0.63
+for the 0.5 ns bound on the crossing and 1 for sampling, 3.69 in all. A
+running lane's words still reach its slice head at most 3 whole cycles apart,
+so the empty rule keeps its one cycle of margin, but the time terms may grow
+by only 0.31 cycles (0.25 ns) before a running lane could reach it. A
+one-word stop still makes a gap of 3 to 5 cycles, so the stops that the rule
+catches are those of the base grade. Both Gray bounds stay under one core
+cycle, the shorter of the two source periods.
+
+Counter loop at 0.800 ns
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compare-and-increment loop stays one core cycle, because back-to-back
+activations to one row cannot be pipelined around it.
+
+============================================================  ==========  ==========
+Item                                                          Base, ps    Grade, ps
+============================================================  ==========  ==========
+clock period                                                  941         800
+setup uncertainty                                             -28         -28
+SRAM clock to ``rd_out`` (218 typical, 10% derate)            -240        -240
+write register setup at SS                                    -40         -40
+skew between the macro clock pin and the write register       -40         -40
+5% OCV on the remaining logic                                 -28         -22
+wire from the macro pins across the channel                   -50         -50
+left for select, forward and increment                        about 515   about 380
+============================================================  ==========  ==========
+
+The OCV row is 5% of the logic and the wire together, as at the base grade.
+Every other term is absolute, so the logic loses 135 ps, about a quarter of
+its time. The routed layout of run 007 shows only that the loop had at least
++117.7 ps of slack at 0.941 ns, which is at least -23.3 ps with the same
+cells at 0.800 ns. The loop is therefore not shown to hold at the grade by
+the base grade's figures, and the grade is synthesized against 0.800 ns.
+Synthesis put SLVT on 81 cells, most of them in the loop, and the flow's
+repair swapped more of the loop's cells and its ``stage1_arg``,
+``stage2_arg`` and ``read_forward`` registers to SLVT. The loop then had
++36.4 ps at placement and +48.1 ps on the final layout (runs 020 and 021),
+and sign-off's worst setup at SS is +53.9 ps, so it holds in one core cycle
+with no RTL change.
+
+No 1.x layout can simply be timed at the grade. Releases 1.2 and 1.3 have a
+worst setup slack of +109.7 ps at SS, which is about -31 ps at 0.800 ns. The
+grade is synthesized and laid out against its own constraints.
+
+Resets at 0.800 ns
+~~~~~~~~~~~~~~~~~~
+
+=================================================  ==================  ==================
+Figure                                             Base grade          1.25 GHz grade
+=================================================  ==================  ==================
+core side's last read after a lane reset falls     2.82 ns             2.40 ns
+(third core edge)
+rxclkN side clears its write pointer, earliest     1.88 ns             1.60 ns
+(one rxclk)
+read side could act on the cleared pointer,        3.76 ns             3.20 ns
+earliest
+read pointer cleared (fourth core edge)            3.76 ns             3.20 ns
+cleared read pointer through its synchronizer      9.41 ns             8.00 ns
+(three rxclk at -300 ppm)
+rxclkN side runs after the rise (three rxclk at    5.64 ns             4.80 ns
++300 ppm)
+least reset length                                 3.8 ns, 2.0 rxclk   3.2 ns, 2.0 rxclk
+with both synchronizers one cycle late             6.6 ns              5.6 ns
+four cycles of the slowest clock                   7.53 ns             6.40 ns
+minimum of ``laneN_rst_n`` and ``core_rst_n``      8 ns                8 ns
+cycles at the minimum                              4.2 rxclkN, 8.5     4.99 rxclkN, 10.0
+                                                   clk_core            clk_core
+=================================================  ==================  ==================
+
+Every step keeps its place in the cycles, so the handshake holds. The core
+side still makes its last read one core cycle (0.80 ns) before it could act
+on a cleared pointer. We keep the 8 ns minimum for both resets, so that the
+interface is the same at both grades. It is above the four-cycle rule
+(6.40 ns) and the 5.6 ns need, and the reset runs of the testbench use it.
+
+Size and power
+~~~~~~~~~~~~~~
+
+The registers are release 1.3's 14,242 flops, and the chains keep their
+lengths, so a full load of the longest chain still takes 16.95 us at
+100 MHz.
+
+The fixed core box of 291.708 x 84.240 um (24,573.5 um2) starts at 54%
+within one point with 6,000 to 6,490 um2 of synthesized cells beside the
+7,022 um2 of macros. Release 1.0 synthesized to 6,245 um2, so upsizing for
+the shorter cycle may add about 4% of cell area before the outline check
+fails. The cell ceiling of 76,000 in the locked limits stays.
+
+=========================================  ==================  ==================  =====
+Figure                                     Base grade          1.25 GHz grade      Holds
+=========================================  ==================  ==================  =====
+load of each 256x64 macro                  3.5 mW              4.12 mW
+load of the 256x128 queue                  6.0 mW              7.06 mW
+macro loads in all                         34 mW               40.0 mW
+power on test=workload at TT               68.7 mW (run 007)   80.5 mW (run 021)
+static drop, worst rail                    0.74%               0.87% (run 021)     yes
+=========================================  ==================  ==================  =====
+
+The macro loads are the base grade's scaled by 1.25/1.0625 and rounded up.
+Sign-off measured the grade's power and drop on its own workload. Both rose
+about as the clock did (81 mW and 0.87% were expected by scaling), and the
+drop has a wide margin to 3%.
+
+Vt plan
+~~~~~~~
+
+ASAP7's LVT and SLVT cells have the RVT footprints, so a Vt swap costs no
+area and no change of placement, only leakage. We spend it in this order, and
+upsizing and buffering only where a path report still asks for them:
+
+- Clock tree. The clock gates and the tree buffers are SLVT at both grades,
+  because insertion delay and skew are absolute budgets. They are about 1,100
+  cells, close to 3% of the cell count.
+- Synthesis. The libraries are read with LVT and RVT first and SLVT last, and
+  SLVT is priced above its area, so synthesis takes it only on paths that miss
+  0.800 ns by its own estimate. We expect a few tens of cells, on the bank
+  loop's compare and increment.
+- Repair after placement, after the clock tree and after global routing. The
+  repair swaps cells of failing paths only, first to the faster Vt at the same
+  size. We expect it to take the bank loop's select, forward and increment
+  cells, the lane read mux behind ``rd_index`` and the registers that start
+  those paths (``stage1_arg``, ``stage2_arg``, ``read_forward``, ``rd_index``).
+- Registers. A register that repair turns to SLVT has a clock-to-output about
+  12 ps shorter at FF, and the worst hold paths of the base grade start at loop
+  registers (+3.3 ps at bank 5's SRAM write data). Hold is therefore repaired
+  at FF in both modes after every swap, in the same stages, with the flow's
+  2 ps margin.
+
+We expect the share to end near 6% of cells, against the allowance of 32%.
+Swapping every cell is not the plan: it would also speed up the short paths
+that hold is closed on. The SLVT share is measured by the project's check on
+the final layout. This plan was written down while the grade's first layout
+ran, and that layout measured 5.69%: 913 clock gates, about 190 tree
+buffers, about 1,080 logic cells and repair buffers, 46 registers (``rd_index``
+of the lanes, ``stage1_arg``, ``stage2_arg``, ``read_forward`` and
+``read_word_valid`` of the banks) and 5 hold cells (run 021).
+
+Floorplan of the grade
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grade takes release 1.0's die box (0 0 340.200 85.050 um), core box
+(24.192 0 315.900 84.240 um) and macro origins as fixed figures, in an
+outline script and a macro script of its own (``flow/outline_1250.tcl`` and
+``flow/macros_1250.tcl``). The base grade's scripts derive the same figures
+from the netlist's area, and a netlist only 3% larger would move the queue
+about 2 um east and every bank pair with it. The pins, the pin order, the
+power grid, the lane regions, the scan chains and the clock trees are built
+by the base grade's scripts, so the power feed points come out equal to the
+base grade's.
+
+The release 1.2 spare islands, with the same islands and mix
+(``flow/spares.toml``), are placed with the design before detailed placement
+(``flow/spares_1250.tcl``). Each island's cells start at its center and are
+legalized with the design, then tied low in groups of at most 16 inputs, and
+held in place for the rest of the flow. The grade can therefore take
+metal-only fixes as release 1.3 did. ``make g1250-floorplan`` holds the
+grade's die, rows and macro places to release 1.0's final layout and fails on
+a copy with bank 3's SRAM moved one M4 pitch.
+
+Testbench and checks
+~~~~~~~~~~~~~~~~~~~~
+
+The grade's testbench is release 1.3's with the grade's word and core periods
+(``eco/g1250/tb.patch``, two constants) and nothing else changed. Its cases
+cannot be release 1.3's. Those were generated at the base grade's periods,
+and their event times are written in ps, so at the grade:
+
+- the two clock stops of test=pause last 3,765 and 1,882 ps, which are 2.35
+  and 1.18 words in place of 2 and 1, so the run no longer stops the clock at
+  the phases that it was written for,
+- the reset sweeps of test=reset_lane and test=reset_core step by fractions
+  of 1.882 and 0.941 ns and fall at other points of the grade's cycles, some
+  of them past the end of a lane cycle,
+- the ``res_ready`` gaps of test=drops (1,200, 500 and 894 ns) hold more
+  words than the case was built around, so its held backlog ends elsewhere in
+  the traffic.
+
+The grade therefore has cases of its own, ``tests/cases_1250``, written by
+release 1.3's generator at 1.600 ns words and 0.800 ns core cycles. Each run
+reads them through ``+cases=tests/cases_1250``. One more rule was needed in
+the generator. A status record is built eight core cycles after its slot is
+read, with the lock-loss count of that cycle, so a clock pause whose loss
+falls inside those cycles is counted in the status record ahead of it, while
+the model counts it only afterwards. The pause search of the base generator
+has no distance rule from a status request, and at the base periods its
+search simply ends about 90 words away. At the grade's slower phase drift
+(0.48 ps a word against 0.92 ps) it ended on the very next slot, and
+test=pause failed on a correct design. The grade's generator keeps each pause
+64 words or more after the last status request, the distance that the
+generator already keeps between a status request and other disruptions. At
+the base periods the same generator writes ``tests/cases_1v3`` byte for byte.
+
+The project checks keep their limits. The hand-off SDC check allows 2% of
+the clk_core period, which is 16.0 ps in place of 18.8 ps.
+
 RTL freeze
 ----------
 

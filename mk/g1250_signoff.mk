@@ -16,13 +16,13 @@ G1250_CHECK_VARS  = CHECKS_DIR=$(G1250_CHECKS_DIR) CHECK_DEF=$(G1250_RESULTS)/6_
                     SCAN_SPARES=spare_
 G1250_REFERENCE_DEF := build/flow/results/asap7/rha/base/6_final.def
 
-.PHONY: g1250-checks g1250-checks-bad-all g1250-checks-after g1250-spare-check g1250-floorplan g1250-floorplan-bad
+.PHONY: g1250-checks g1250-checks-bad-all g1250-checks-after g1250-spare-check g1250-floorplan g1250-floorplan-bad g1250-lef-bad
 
 g1250-checks: g1250-src
 	$(MAKE) --no-print-directory -k check-clocks check-gray check-vt check-outline check-scan check-xcheck check-latency \
 	    check-model-arcs check-lef g1250-spare-check g1250-floorplan $(G1250_CHECK_VARS)
 
-g1250-checks-bad-all: g1250-floorplan-bad
+g1250-checks-bad-all: g1250-floorplan-bad g1250-lef-bad
 
 g1250-checks-after:
 	$(MAKE) --no-print-directory -k check-handoff-sdc check-handoff-sdc-bad $(G1250_CHECK_VARS)
@@ -62,3 +62,15 @@ g1250-floorplan-bad:
 	@! cmp -s $(G1250_FLOORPLAN_DEF) $(G1250_MOVED_DEF) || { echo "g1250-floorplan-bad: the macro was not moved"; exit 1; }
 	$(call expect_failure,floorplan_same,$(PYTHON) scripts/floorplan_same.py $(G1250_MOVED_DEF) \
 	    --reference $(G1250_FLOORPLAN_REF),tests/cases/floorplan_same/expected)
+
+# DROP-IN ABSTRACT
+# A copy of the grade's abstract with one lane pin moved half a pin pitch along
+# the edge must fail against release 1.3's abstract.
+G1250_MOVED_LEF = $(G1250_CHECKS_DIR)/bad/moved_pin.lef
+
+g1250-lef-bad: CHECKS_DIR = $(G1250_CHECKS_DIR)
+g1250-lef-bad:
+	@mkdir -p $(G1250_CHECKS_DIR)/bad
+	$(PYTHON) tests/cases/lef_check/move_pin.py $(G1250_HANDOFF)/rha.lef $(G1250_MOVED_LEF) 'lane2_data[7]' 0.216 0
+	$(call expect_failure,lef_same_1250,$(PYTHON) scripts/lef_check.py $(G1250_MOVED_LEF) \
+	    --same-as $(abspath build/handoff_metal)/rha.lef,tests/cases/lef_check/expected_same)

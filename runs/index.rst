@@ -49,3 +49,7 @@ Run  Date        Stage reached      WNS       TNS    Hold WNS  Overflow  DRC    
 - 018: make signoff from a clean clone signs off releases 1.0 to 1.3, two at
   a time, recorded.
 - 019: the release run of 1.3 on run 018's build.
+- 020: the 1.25 GHz grade synthesized and judged at placement.
+- 021: the grade's layout and its first whole sign-off; the case generator's
+  pause rule and the shift-mode hold of the lane-to-core crossings, each
+  closed at its cause, and the second sign-off.
