@@ -78,7 +78,8 @@ G1250_FLOW_VARS = FLOW_BUILD=$(abspath $(G1250_FLOW)) CONFIG=$(abspath flow/conf
                   LEGAL_FILES="$(abspath flow/spares_1250.tcl flow/release_regions.tcl flow/connect_supplies.tcl $(G1250_SPARE_TCL))" \
                   NETLIST=$(abspath $(G1250_SYNTH_NETLIST)) FLOW_SDC=$(abspath $(G1250_SDC)) \
                   SHIFT_SDC=$(abspath $(G1250_SHIFT_SDC)) HANDOFF=$(G1250_HANDOFF) \
-                  VIEW_SDC_DIR=$(abspath $(G1250_FLOW)/views) ROUTE_LAST_ECO=$(abspath flow/eco_crossings.tcl)
+                  VIEW_SDC_DIR=$(abspath $(G1250_FLOW)/views) ROUTE_LAST_ECO=$(abspath flow/eco_crossings.tcl) \
+                  HANDOFF_SOURCE_SDC_func=$(G1250_SDC)
 
 .PHONY: g1250-placed g1250-cts g1250-grt g1250-layout g1250-handoff
 
