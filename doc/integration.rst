@@ -10,7 +10,9 @@ clocks. It takes one clk_core and its set of resets, lanes and scan pins.
 The ports, records and registers are specified in Mannheim-RHA interface, and
 the design behind them in Mannheim-RHA specification.
 
-This is release 1.3: release 1.2 with the correlation queue's occupancy in
+These notes cover two grades. Release 2.0 is the 1.25 GHz grade, described
+in its own section below (run 022). For the base grade this is release 1.3:
+release 1.2 with the correlation queue's occupancy in
 every status record, made in the metal layers only from release 1.2's spare
 cells. Its figures come from run 018, the ``make signoff`` from a clean clone
 that rebuilt releases 1.0, 1.1 and 1.2, made the fix on the 1.2 routed
@@ -35,8 +37,8 @@ place in the strip: its LEF abstract has release 1.3's outline, pins, pin
 layers and pin positions (``make g1250-checks``, which fails on a copy with
 one lane pin moved), and its power feed points are the base grade's. It has
 a sign-off configuration of its own, ``signoff/rha_1250.toml``, and hand-off
-views under ``build/handoff_1250/``. Figures are from run 021 and the
-project's checks on its layout.
+views under ``build/handoff_1250/``. Figures are from run 022, the
+clean-clone ``make signoff``, and equal run 021's second sign-off.
 
 =================================  =========================  =========================
 Item                               Base grade (1.0 to 1.3)    1.25 GHz grade (2.0)

@@ -1,6 +1,53 @@
 Mannheim-RHA releases
 =====================
 
+Release 2.0
+-----------
+
+Release 2.0 is the ``rha`` block's 1.25 GHz grade at commit d9e7ca8: release
+1.3's function, synthesized and laid out again for clk_core at 1.25 GHz
+(0.800 ns) and recovered clocks at 625 MHz, timed at 1.599 ns
+(Mannheim-RHA specification, 1.25 GHz grade). It is a new tape-out with
+every mask. The die, the core box, the macro places, the pins and their order
+are release 1.0's, the LEF abstract equals release 1.3's, and release 1.2's
+spare islands are placed with the design. The RTL is release 1.3's, with no
+change. The 1.x releases are unchanged and keep signing off.
+
+``make signoff`` in a clean clone of that commit, with an empty ``build/`` and
+an empty HOME, rebuilt releases 1.0 to 1.3, whose DEFs are byte-identical to
+those of runs 009, 011, 014 and 017, built the grade in folders of its own,
+signed off all five configurations and ran the project's checks on the five
+layouts (run 022)::
+
+    make signoff exit 0 wall 9439 s start 2026-12-26T16:14:43Z end 2026-12-26T18:52:02Z
+    SIGNOFF PASS rha: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS rha_eco: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS rha_spare: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS rha_metal: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS rha_1250: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+``signoff run signoff/rha_1250.toml --release`` on the same build gave
+(run 023)::
+
+    signoff --release exit 0 wall 1064 s start 2026-12-26T18:35:21Z end 2026-12-26T18:53:05Z
+    SIGNOFF PASS rha_1250: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Setup is +53.9 ps at func SS and hold +3.0 ps at FF in both modes, with
+5.69% SLVT. Throughput is 624 records/us against the goal of 624, power on
+the workload 80.5 mW and the static drop 0.87%. The grade's own checks pass
+on its layout: clock skew and insertion, Gray buses, SLVT share, outline,
+scan, four-state run, latency, the timing models, the LEF against release
+1.3's, the spares and the floorplan against release 1.0's, each with its
+planted fault where it has one.
+
+Nothing is open. ``signoff/pending`` holds no row. Known weaknesses are those
+of release 1.3 and the grade's own, listed in the README: less setup room
+for later metal fixes, the 10 ps extraction gap on the core trunk that the
+last ECO round allows for on the crossings only, the functional ECO's
+lane-input step that keys on the SDC's name and skipped the grade, 26
+overflowing gcell edges at global route, and the case generator's pause rule
+that release 1.3's generator lacks.
+
 Release 1.3
 -----------
 

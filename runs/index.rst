@@ -53,3 +53,6 @@ Run  Date        Stage reached      WNS       TNS    Hold WNS  Overflow  DRC    
 - 021: the grade's layout and its first whole sign-off; the case generator's
   pause rule and the shift-mode hold of the lane-to-core crossings, each
   closed at its cause, and the second sign-off.
+- 022: make signoff from a clean clone signs off releases 1.0 to 1.3 and the
+  1.25 GHz grade, recorded.
+- 023: the release run of 2.0 on run 022's build.

@@ -14,6 +14,21 @@ rha,setup_slack_ns,0.117659
 rha,synth_cells,33691
 rha,timed_endpoints,60554
 rha,wire_length_um,329644
+rha_1250,bench_fail_latency_core_cycles,15
+rha_1250,bench_records_per_us,624
+rha_1250,cell_area_um2,7936.59
+rha_1250,core_area_um2,23072.3
+rha_1250,die_area_um2,28934
+rha_1250,excepted_endpoints,456
+rha_1250,exceptions,16
+rha_1250,hold_slack_ns,0.002986
+rha_1250,max_delays_ns,0.5
+rha_1250,period_ns,0.8
+rha_1250,power_mw,80.4833
+rha_1250,setup_slack_ns,0.053873
+rha_1250,synth_cells,34681
+rha_1250,timed_endpoints,60526
+rha_1250,wire_length_um,320273
 rha_eco,bench_fail_latency_core_cycles,15
 rha_eco,bench_records_per_us,531
 rha_eco,cell_area_um2,7776.83

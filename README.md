@@ -6,29 +6,42 @@ buffers. The core side aligns the lanes on markers into 128-bit records, counts
 row activations in eight counter banks (one 256x64 SRAM each, 1,024 saturating
 16-bit counters) and answers each fail capture with the counts of its physical
 neighbors through a 256x128 correlation queue and a 128-bit valid/ready port.
-The block is one flat level, `rha`, on ASAP7 at 1.0625 GHz (clk_core 0.941 ns).
+The block is one flat level, `rha`, on ASAP7, in two speed grades: the base
+grade at 1.0625 GHz (clk_core 0.941 ns, releases 1.0 to 1.3) and the 1.25 GHz
+grade (clk_core 0.800 ns, release 2.0).
 
 ![Routed rha](doc/img/rha_routed.png)
 
-*The routed layout: the eight counter macros stand in back-to-back pairs flush
+*The base grade's routed layout (release 1.0): the eight counter macros stand in back-to-back pairs flush
 with the south edge with their pins facing the bank channels, the queue at the
 east end, the lanes in the north band under their pins.*
 
-**Status: release 1.3 (queue occupancy in status records, a metal-only fix
-on release 1.2) at commit ecb4fa4.** A status record now carries the
-correlation queue's occupancy in bits 96:88 (interface, Result records). The
-change was made on the release 1.2 routed layout from 16 spare cells of the
-status island, joined in metal only: no cell added, removed, moved or resized,
-45 nets rerouted, and only M1 to M4 with V1 to V3 differ from release 1.2's
-GDS, so seven masks change (specification, Queue occupancy fix in metal).
-`make signoff` from a clean clone of ecb4fa4 rebuilt releases 1.0, 1.1 and
-1.2 with their DEFs unchanged, made the fix on the 1.2 database, signed off
-all four configurations two at a time (`signoff/rha.toml`,
-`signoff/rha_eco.toml`, `signoff/rha_spare.toml`, `signoff/rha_metal.toml`)
-and ran the project's checks on the four layouts (run 018).
-`signoff run signoff/rha_metal.toml --release` on that build gave SIGNOFF
-PASS (run 019). Nothing is open. The release note, with the mask list, is
-`doc/release.rst`.
+**Status: release 2.0 (the 1.25 GHz grade) at commit d9e7ca8.** Testers
+whose capture links run at 20 Gb/s per lane need the block at clk_core
+1.25 GHz with 625 MHz recovered clocks. Release 2.0 is release 1.3's function
+synthesized and laid out again for that grade, on release 1.0's outline,
+pins, pin order and macro places, with release 1.2's spare islands placed
+with the design, and with no RTL change (specification, 1.25 GHz grade).
+Its LEF abstract equals release 1.3's, so it drops into the same place in the
+strip. It met timing with +53.9 ps of setup at SS and +3.0 ps of hold at FF
+in both modes, with 5.69% SLVT (runs 020 and 021). `make signoff` from a clean
+clone of d9e7ca8 rebuilds releases 1.0 to 1.3 and the grade and signs off all
+five configurations (`signoff/rha.toml`, `signoff/rha_eco.toml`,
+`signoff/rha_spare.toml`, `signoff/rha_metal.toml`, `signoff/rha_1250.toml`)
+(run 022), and `signoff run signoff/rha_1250.toml --release` on that build
+passes the release bars (run 023). The release note is `doc/release.rst`.
+
+![Routed rha, 1.25 GHz grade](doc/img/rha_1250_routed.png)
+
+*Release 2.0, the 1.25 GHz grade: the same macro places and lane bands as the
+base grade, routed again (drawn by `flow/routed_image.tcl` in
+`make g1250-layout`).*
+
+Release 1.3 (commit ecb4fa4, runs 018 and 019) is the base grade's latest: a
+status record carries the correlation queue's occupancy in bits 96:88
+(interface, Result records), made on the release 1.2 routed layout from 16
+spare cells in metal only, so seven masks changed (specification, Queue
+occupancy fix in metal).
 
 ![New wiring of release 1.3](doc/img/rha_metal.png)
 
@@ -38,42 +51,44 @@ registers (east) and the nine buffers by the collect registers (west). The
 close view with the cells is `doc/img/rha_metal_close.png`.*
 
 Releases 1.0 (commit 8ceb05e, runs 009 and 010), 1.1 (commit 3856991, runs
-012 and 013) and 1.2 (commit d7dbe52, runs 015 and 016) still rebuild from
-`make signoff` with their DEFs unchanged, and stay signed off. The spare
+012 and 013), 1.2 (commit d7dbe52, runs 015 and 016) and 1.3 still rebuild
+from `make signoff` with their DEFs unchanged, and stay signed off. The spare
 islands of release 1.2 are shown in `doc/img/rha_spare.png`.
 
 ## Targets
 
 All timing at SS 0.63 V 100 C with 5% OCV, hold also at FF, with extracted
-parasitics. Figures are release 1.3's from run 018 on commit ecb4fa4 unless
-the row names another run; release 1.2's are in runs 015 and 016, release
+parasitics. Figures are release 1.3's from run 018 on commit ecb4fa4 and the
+1.25 GHz grade's from run 021 (its second sign-off) and the project's checks
+on that layout, which run 022 rebuilt byte for byte from a clean clone of
+d9e7ca8 with the same figures, unless the row names another run; release 1.2's are in runs 015 and 016, release
 1.1's in runs 012 and 013, release 1.0's in runs 009 and 010. The runs are in
 `runs/`.
 
-| Target | Requirement | Measured (release 1.3) | Run |
-|---|---|---|---|
-| clk_core setup, both modes | 0.941 ns with 28 ps uncertainty | +109.7 ps worst (func SS; 1.2: +109.7, 1.1: +109.9, 1.0: +117.7), +248.0 ps (shift SS) | 018 |
-| hold, both modes | 10 ps uncertainty | +3.3 ps worst (FF, both modes), bank 5's SRAM write data, unchanged since 1.0 | 018 |
-| throughput | 531 M records/s | 531 records/us (test=workload at +300 ppm) | 018 |
-| fail-capture latency | at most 14 core cycles from the core-side read of the aligned lanes | 11 core cycles (`make check-latency`, test=rows); 15 from the pins | 018 |
-| loss of lock on a stopped recovered clock | promptly, with no false loss at +/-300 ppm, 8 words of skew | end of the 3rd empty cycle (derived in the specification, Alignment and lock); test=pause passes (fails on 1.0); 22 released runs at +/-300 ppm with 8 words of skew pass | 018 |
-| clock skew, every domain | 80 ps | 65.4 ps worst (clk_core and scan_clk, SS) | 018 |
-| insertion delay, every clock | at most 350 ps | 293.7 ps worst (scan_clk, shift, SS) | 018 |
-| Gray bus spread / delay | under 200 ps / 500 ps | 69.1 ps / 230.5 ps worst | 018 |
-| lane input window | valid 0.1 to 0.8 ns after rxclk | +939 ps setup, +17.2 ps hold (SS), met in sign-off | 007; 1.1, 1.2 and 1.3 keep the input cells and wires |
-| result port | 470 ps output delay, 400 ps ready input delay | +210 ps output, ready setup met in sign-off | 018 |
-| SLVT share | at most 32% | 5.32% (the spares are RVT) | 018 |
-| outline | 4:1 strip at 54% start, frozen | 340.200 x 85.050 um, unchanged (frozen check); die goal 28,933 to 28,935 um2 met | 018 |
-| edges | lanes north in order, result south, control west | pins and pin order frozen, 0 changes | 018 |
-| routing layers | M1 to M7 | M2 to M7 used, 0 DRC and router violations | 018 |
-| static IR drop | at most 3% per rail | 0.74% (5.2 mV), fed at the chip's drop points, spares' leakage included | 018 |
-| size | about 51,000 placed cells (an estimate) | 37,855 placed (37,833 in 1.0), spares not counted; the layout holds the 1.1 synthesis (34,186 cells) with the metal fix, and the 1.3 RTL synthesizes to 34,005 cells, against which sign-off proves the final netlist; `EB_DEPTH` 48 is the largest allowed and nothing was added (specification, Size) | 018 |
-| ECO size, 1.1 | goals set from the patch | 34 added (at most 55), 12 removed (at most 62), 109 nets rerouted (at most 166) | 012 |
-| spare cells, 1.2 | about 1% to 2% of the placed cells, every unit's region, metal-only use | 554 cells (416 gates, 60 flip-flops, 78 ties) in 13 islands, 1.46% of the count, 0.83% of the cell area; every register within 51.7 um of a spare of each kind (bound 55 um), also over the spares left after 1.3 | 018 |
-| spare stage size, 1.2 | goals set from the plan | 554 added (at most 554), 0 removed, moved or resized, 110 nets rerouted (at most 264) | 015 |
-| queue occupancy, 1.3 | status record field, checked at the port and in a unit bench | bits 96:88; 12 bench runs pass on the 1.3 RTL, synthesis and final netlist, saturate and drops fail on 1.2's RTL and netlist; unit bench exact on 1,464 status records, planted fault caught; mutants 30 of 30 and 20 of 20, coverage 100% | 018 |
-| metal-only fix, 1.3 | no cell added, removed, moved or resized; planned masks only | 0 / 0 / 0 / 0, 45 nets rerouted (at most 45), 16 spares used; masks M1 V1 M2 V2 M3 V3 M4 only; new paths +138.5 ps setup (SS), +88.8 ps hold (FF); every connection under the 55 um bound, planned 39.9 um and routed 46.3 um at most | 018 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC per mode | built from the 1.3 database; abstract equal to 1.2's (and 1.1's and 1.0's); SDC read-back within 6.4 ps of sign-off with 0 unconstrained endpoints in both modes at SS and FF; model arcs within 1 ps except one safe-side gap | 018 |
+| Target | Requirement | Measured (release 1.3) | Run | Measured (2.0, 1.25 GHz) | Run |
+|---|---|---|---|---|---|
+| clk_core setup, both modes | 0.941 ns (2.0: 0.800 ns) with 28 ps uncertainty | +109.7 ps worst (func SS; 1.2: +109.7, 1.1: +109.9, 1.0: +117.7), +248.0 ps (shift SS) | 018 | +53.9 ps worst (func SS), +217.3 ps (shift SS); the bank loop +48.1 ps in the flow's timer | 021 |
+| hold, both modes | 10 ps uncertainty | +3.3 ps worst (FF, both modes), bank 5's SRAM write data, unchanged since 1.0 | 018 | +3.0 ps worst (FF, both modes) | 021 |
+| throughput | 531 M records/s (2.0: 624) | 531 records/us (test=workload at +300 ppm) | 018 | 624 records/us against 624 (test=workload at +300 ppm) | 021 |
+| fail-capture latency | at most 14 core cycles from the core-side read of the aligned lanes | 11 core cycles (`make check-latency`, test=rows); 15 from the pins | 018 | 11 core cycles (8.8 ns); 15 from the pins | 021 |
+| loss of lock on a stopped recovered clock | promptly, with no false loss at +/-300 ppm, 8 words of skew | end of the 3rd empty cycle (derived in the specification, Alignment and lock); test=pause passes (fails on 1.0); 22 released runs at +/-300 ppm with 8 words of skew pass | 018 | test=pause passes on the grade's cases (`tests/cases_1250`) | 021 |
+| clock skew, every domain | 80 ps | 65.4 ps worst (clk_core and scan_clk, SS) | 018 | 64.0 ps worst (clk_core and scan_clk, SS) | 021 |
+| insertion delay, every clock | at most 350 ps | 293.7 ps worst (scan_clk, shift, SS) | 018 | 293.8 ps worst (scan_clk, shift, SS) | 021 |
+| Gray bus spread / delay | under 200 ps / 500 ps | 69.1 ps / 230.5 ps worst | 018 | 95.2 ps / 228.9 ps worst | 021 |
+| lane input window | valid 0.1 to 0.8 ns after rxclk | +939 ps setup, +17.2 ps hold (SS), met in sign-off | 007; 1.1, 1.2 and 1.3 keep the input cells and wires | +578.5 ps setup (flow's timer), met in sign-off at SS and FF | 021 |
+| result port | 470 ps output delay, 400 ps ready input delay | +210 ps output, ready setup met in sign-off | 018 | +74.0 ps output, +85.0 ps ready (flow's timer), met in sign-off | 021 |
+| SLVT share | at most 32% | 5.32% (the spares are RVT) | 018 | 5.69% | 021 |
+| outline | 4:1 strip at 54% start, frozen | 340.200 x 85.050 um, unchanged (frozen check); die goal 28,933 to 28,935 um2 met | 018 | 340.200 x 85.050 um; release 1.0's core box, rows and macro places (`make g1250-floorplan`); 54.35% at the start | 020 |
+| edges | lanes north in order, result south, control west | pins and pin order frozen, 0 changes | 018 | release 1.3's pins and pin order; LEF abstract equal to release 1.3's | 021 |
+| routing layers | M1 to M7 | M2 to M7 used, 0 DRC and router violations | 018 | M2 to M7 used, 0 DRC and router violations | 021 |
+| static IR drop | at most 3% per rail | 0.74% (5.2 mV), fed at the chip's drop points, spares' leakage included | 018 | 0.87% (6.06 mV), SRAM loads 4.12 and 7.06 mW | 021 |
+| size | about 51,000 placed cells (an estimate) | 37,855 placed (37,833 in 1.0), spares not counted; the layout holds the 1.1 synthesis (34,186 cells) with the metal fix, and the 1.3 RTL synthesizes to 34,005 cells, against which sign-off proves the final netlist; `EB_DEPTH` 48 is the largest allowed and nothing was added (specification, Size) | 018 | 38,709 placed and 554 spares; synthesis 34,681 cells, 6,333.8 um2 | 021 |
+| ECO size, 1.1 | goals set from the patch | 34 added (at most 55), 12 removed (at most 62), 109 nets rerouted (at most 166) | 012 | - | - |
+| spare cells, 1.2 | about 1% to 2% of the placed cells, every unit's region, metal-only use | 554 cells (416 gates, 60 flip-flops, 78 ties) in 13 islands, 1.46% of the count, 0.83% of the cell area; every register within 51.7 um of a spare of each kind (bound 55 um), also over the spares left after 1.3 | 018 | the same 13 islands and 554 cells, placed with the design; every register within 51.3 um of a spare of each kind | 021 |
+| spare stage size, 1.2 | goals set from the plan | 554 added (at most 554), 0 removed, moved or resized, 110 nets rerouted (at most 264) | 015 | - | - |
+| queue occupancy, 1.3 | status record field, checked at the port and in a unit bench | bits 96:88; 12 bench runs pass on the 1.3 RTL, synthesis and final netlist, saturate and drops fail on 1.2's RTL and netlist; unit bench exact on 1,464 status records, planted fault caught; mutants 30 of 30 and 20 of 20, coverage 100% | 018 | release 1.3's function; 12 bench runs on the grade's cases pass on its RTL, synthesis and final netlist; mutants and coverage 100% on its sources | 021 |
+| metal-only fix, 1.3 | no cell added, removed, moved or resized; planned masks only | 0 / 0 / 0 / 0, 45 nets rerouted (at most 45), 16 spares used; masks M1 V1 M2 V2 M3 V3 M4 only; new paths +138.5 ps setup (SS), +88.8 ps hold (FF); every connection under the 55 um bound, planned 39.9 um and routed 46.3 um at most | 018 | - | - |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC per mode | built from the 1.3 database; abstract equal to 1.2's (and 1.1's and 1.0's); SDC read-back within 6.4 ps of sign-off with 0 unconstrained endpoints in both modes at SS and FF; model arcs within 1 ps except one safe-side gap | 018 | built from the grade's database under `build/handoff_1250/`; abstract equal to release 1.3's; model arcs within tolerance | 021 |
 
 The per-lane Gray bus table, the clock insertion per clock and corner, the pin
 table, the feed points and what changed for the integrator are in
@@ -87,14 +102,33 @@ self-checking testbench (release 1.3: 12 runs, mutants 30 of 30 and 20 of 20,
 coverage 100%; release 1.1: a rate sweep of 22 runs), the collector's unit
 bench of release 1.3, synthesis and the placed netlist proved equal to the
 RTL, the layout to GDS with its ECO stage, release 1.0, the release 1.1 ECO,
-the release 1.2 spare cells and the release 1.3 metal-only fix, each with its
-own sign-off configuration, the hand-off views of the four releases with their
-checks, the project's checks on the four layouts, and the mask list of the
-fix.
+the release 1.2 spare cells, the release 1.3 metal-only fix and the release
+2.0 layout of the 1.25 GHz grade, each with its own sign-off configuration,
+the hand-off views of the five releases with their checks, the project's
+checks on the five layouts, and the mask list of the 1.3 fix.
 
 Open: nothing. `signoff/pending` holds no row.
 
-Known weaknesses, stated in the specification and the integration notes:
+Known weaknesses, stated in the specification and the integration notes.
+Of the 1.25 GHz grade:
+
+- the grade keeps +53.9 ps of setup at SS and +3.0 ps of hold at FF, less
+  room than the base grade's +109.7 ps for a later metal-only fix's paths;
+- sign-off's extraction reads the core clock trunk about 10 ps slower at FF
+  than the flow's own, for a reason not found; the grade's last ECO round
+  allows for it on the lane-to-core crossings in shift mode only, and other
+  paths between trees carry the flow's 5 ps hold margin (run 021);
+- the functional ECO round removes spare lane-input delay cells only for an
+  SDC named ``rha_func.sdc``, so it skipped that step on the grade's
+  constraints; the grade keeps the delay cells that hold repair put on
+  estimated wires, with +578.5 ps of lane input setup left;
+- global routing ended with 26 overflowing gcell edges (release 1.0: 12),
+  which detailed routing cleared to 0 violations;
+- the grade's case generator needed a rule that the base generator lacks
+  (a clock pause at least 64 words after a status request); release 1.3's
+  cases meet it only because its search happens to end far from one.
+
+Of the base grade:
 
 - a stop of the last lane's recovered clock that costs exactly one word is
   caught by the empty rule only in most phases, a lane that runs s words ahead
@@ -151,8 +185,14 @@ and their planted faults), the spare check's planted faults
 (`make spare-check-bad`), and the release 1.3 sources (`make metal-ci`: the
 collector's unit bench and its planted fault, the spares-in-use check's
 planted fault, the 1.3 bench on the 1.2 RTL, which must fail, and the bench,
-mutants and coverage on the 1.3 RTL). The checks that need a routed layout
-run in `make signoff`.
+mutants and coverage on the 1.3 RTL), and the 1.25 GHz grade (`make
+g1250-ci`: its lock, design description and bench on the grade's RTL and
+cases, its synthesis and placement, the floorplan check against release
+1.0's placed layout with its planted moved macro, and `signoff run
+signoff/rha_1250.toml --early` on the placed DEF). The grade's RTL is release
+1.3's, so its mutants and coverage are those of `make metal-ci`; sign-off's
+own mutants and coverage on the grade's sources run in `make signoff`. The
+checks that need a routed layout run in `make signoff`.
 
 `make signoff` rebuilds every result from a clean checkout: synthesis, the
 release 1.0 layout to GDS with its ECO stage and its hand-off views under
@@ -162,11 +202,14 @@ with its views under `build/handoff_eco/`, the release 1.2 spare cells on the
 1.1 database (`make spare-layout`) with its views under
 `build/handoff_spare/`, the release 1.3 sources, synthesis and metal-only fix
 on the 1.2 database (`make metal-layout-all`) with its views under
-`build/handoff_metal/`, the project's checks and their planted faults on the
-four layouts, then `signoff run` on `signoff/rha.toml` and
+`build/handoff_metal/`, the 1.25 GHz grade's sources, synthesis and layout
+(`make g1250-layout`, in `build/g1250/`) with its views under
+`build/handoff_1250/`, the project's checks and their planted faults on the
+five layouts, then `signoff run` on `signoff/rha.toml` and
 `signoff/rha_eco.toml` side by side at 6 jobs each, then on
-`signoff/rha_spare.toml` and `signoff/rha_metal.toml` the same way, then the
-read-back of each hand-off SDC against its sign-off and the size tables.
+`signoff/rha_spare.toml` and `signoff/rha_metal.toml` the same way, then on
+`signoff/rha_1250.toml` alone at 12 jobs, then the read-back of each hand-off
+SDC against its sign-off and the size tables.
 `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make model`
 runs the two Murphi models (outside CI).
 
@@ -182,12 +225,12 @@ never committed.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file (frozen at release 1.0) |
-| `eco/` | release 1.1 patches against the released RTL, bench and design description; release 1.3 patches (`eco/metal/`) on top of them, with the model's |
+| `eco/` | release 1.1 patches against the released RTL, bench and design description; release 1.3 patches (`eco/metal/`) on top of them, with the model's; the 1.25 GHz grade's patches (`eco/g1250/`: bench periods, design description, case generator) on top of 1.3's |
 | `tb/`, `tests/` | testbench (frozen at release 1.0), latency monitor, cases of each release, unit benches, check inputs |
 | `model/` | Python reference model, case generator, Murphi models |
-| `constraints/` | SDC for the functional and scan shift modes |
-| `flow/` | floorplan, pins, power grid, scan, placement, clock trees, routing, ECO stages, the spare plan (`spares.toml`) and stage, the metal fix plan (`metal.toml`) and stage, hand-off views |
-| `mk/` | make rules of the hand-off checks, the latency check, the release 1.1 ECO, the release 1.2 spares and the release 1.3 fix |
+| `constraints/` | SDC for the functional and scan shift modes, and the 1.25 GHz grade's functional SDC |
+| `flow/` | floorplan, pins, power grid, scan, placement, clock trees, routing, ECO stages, the spare plan (`spares.toml`) and stage, the metal fix plan (`metal.toml`) and stage, the 1.25 GHz grade's config and outline, macro, spare and last ECO scripts (`*_1250.*`, `eco_crossings.tcl`), hand-off views |
+| `mk/` | make rules of the hand-off checks, the latency check, the release 1.1 ECO, the release 1.2 spares, the release 1.3 fix and the 1.25 GHz grade |
 | `scripts/` | the project's own checks and table generators |
 | `signoff/` | sign-off configuration, locked limits, feed points, open items, model gap allowance |
 | `doc/` | specification, interface, review table, models, integration notes, release note |
