@@ -13,6 +13,10 @@ run or layout report that shows it. Rows G1 to G9 are the failing cases of
 the 1.25 GHz grade (release 2.0), found when the specification's figures were
 derived again at 0.800 ns (Mannheim-RHA specification, 1.25 GHz grade), and
 rows G10 and G11 the two that the grade's first sign-off found (run 021).
+Rows B1 to B11 are the cases of release 2.1, the grade with balanced scan
+chains. A review of the release 2.1 plan found B1 to B4, B6, B8, B9 and
+B10. B5 and B7 are cases that the plan listed, and B11 came from the first
+trial placement.
 
 .. list-table::
    :header-rows: 1
@@ -302,3 +306,97 @@ rows G10 and G11 the two that the grade's first sign-off found (run 021).
      - A last ECO round on the routed database holds those capture pins
        10 ps further from hold and repairs them with delay cells.
      - hold at FF in shift mode, +3.0 ps (run 021, second sign-off)
+   * - B1
+     - A chain that ends in another tree breaks the scan pins' functional
+       timing. The functional SDC times ``scan_out[0]`` on clk_core, so a
+       chain 0 ending on rxclk0 flops is timed from rxclk0 to clk_core with
+       a 1 ps setup requirement, about -330 ps at SS.
+     - serious
+     - Every chain begins and ends in its release 2.0 tree. The lane chains
+       shorten and the core chains carry lane segments inside them.
+     - sign-off's port timing in both modes and the hand-off SDC read-back
+       (run 026); the scan check's first and last flop rule
+   * - B2
+     - A link between trees is a timed path in functional mode. The ASAP7
+       scan flop's SI checks have no condition, so with ``scan_en`` at 0 an
+       rxclk0 lock-up latch opening at 799.5 ps feeds a clk_core SI captured
+       at 800 ps. Sign-off keeps a bound on every crossing, and release
+       2.0's SDC cannot name latches that it does not have.
+     - serious
+     - Release 2.1 has its own functional SDC. Each of the 16 latches is
+       named there, and its path to the next SI is bounded at 500 ps
+       without clock latency with no hold check.
+     - sign-off's sdc, constrained and exceptions checks (run 026); the
+       SDC test in ``make test-model``
+   * - B3
+     - Sign-off's structure check refuses a latch that no ``[[allow]]``
+       entry lists, and release 2.0's configuration has none.
+     - serious
+     - The stitcher names its latches ``scan_lockup_C_K``, and release
+       2.1's configuration lists that pattern with its reason.
+     - sign-off's structure check (run 026)
+   * - B4
+     - The route stage of every release stamps ``flow/eco.tcl``, the stitch
+       hook comes from ``flow/config.mk``, which the grade's config
+       includes, and a setting in the grade's config would turn a new step
+       on for release 2.0.
+     - serious
+     - Release 2.1 has its own config on top of the grade's, with its own
+       stitch script and settings. The new settings are off unless a config
+       turns them on, and are stamped.
+     - make signoff from a clean clone, with every earlier DEF
+       byte-identical (run 027)
+   * - B5
+     - A link in shift mode at FF rests on the skew between two trees of
+       about 300 ps insertion each, and on the extraction gap of row G11.
+     - serious
+     - A lock-up latch of the launching tree at each link gives the link
+       half a scan period.
+     - sign-off's hold in shift mode at FF, and the link report of the
+       final layout (run 026)
+   * - B6
+     - With ``scan_en`` held at 1 the timer passes no edge through a clock
+       gate, so a link whose flop sits behind a gate goes untimed in the
+       flow's shift-mode rounds.
+     - minor
+     - Both flops of every link hang on an ungated branch. The link report
+       times every link endpoint in both modes.
+     - the link report of the final layout (run 026)
+   * - B7
+     - A chain could end on a synchronizer's first stage or on a lock-up
+       latch, and a spare flop could join a chain.
+     - minor
+     - The stitcher ends every chain on a flop that is no first stage, and
+       the spares are placed after the stitch.
+     - the scan check on the placed and final layouts, with its planted
+       faults (a chain over the bound, a change of tree without a latch)
+   * - B8
+     - Ordering by placement alone would alternate trees inside a lane's
+       region and multiply the links.
+     - minor
+     - Each tree's segment is ordered on its own and joined once, so a
+       chain changes tree at most twice.
+     - the scan check's bound of two changes
+   * - B9
+     - The functional ECO round's lane-input clean-up and the shift round's
+       clock realignment keyed on the SDC file's name, so release 2.0
+       skipped the clean-up without a word.
+     - minor
+     - Both are settings, turned on by the configs that use them.
+     - the route stage's log of each release (run 027)
+   * - B10
+     - The plan's lead for the extraction gap, metal fill, cannot be the
+       cause, since the flow inserts no fill.
+     - minor
+     - The gap was measured on release 2.0's layout. It lies in how
+       sign-off's extractor lumps one long M6 run of the core trunk, and
+       release 2.1 keeps a measured margin for it.
+     - run 024
+   * - B11
+     - The placed timing report and the path classes read the placed SDC,
+       which dates from before the stitch and has no link bounds, so the
+       first trial placement of release 2.1 showed its eight lane-to-core
+       links at -85 ps.
+     - minor
+     - Both reports read the flow's SDC again on the placed design.
+     - the placed timing report of release 2.1 (run 025)

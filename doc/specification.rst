@@ -1750,6 +1750,203 @@ the base periods the same generator writes ``tests/cases_1v3`` byte for byte.
 The project checks keep their limits. The hand-off SDC check allows 2% of
 the clk_core period, which is 16.0 ps in place of 18.8 ps.
 
+Balanced scan chains
+--------------------
+
+Release 2.1 is release 2.0, the 1.25 GHz grade, with its scan chains
+balanced across the clock trees. The tester's time per pattern is set by the
+longest chain. In release 2.0 the four lane chains hold 1,695 flops each and
+the eight core chains 931, so a load takes 16.95 us at 100 MHz and eight of
+the twelve chains shift padding for most of it. Spread evenly, the 14,228
+scan flops give 1,185 or 1,186 a chain and a load of 11.86 us, 30% less
+tester time per pattern.
+
+The function, RTL, synthesized netlist, pins, outline, macro places, spare
+islands and locked limits are release 2.0's. Release 2.1 reads release 2.0's
+synthesized netlist unchanged, because scan is inserted at layout, and has
+its own layout, constraints, views, checks and build folders. ``scan_in``,
+``scan_out``, ``scan_en``, ``test_mode``, ``scan_clk`` at 10 ns and the
+shift mode's port budgets are as before.
+
+Chains
+~~~~~~
+
+Every chain begins and ends on a flop of its release 2.0 tree, chains 0 to 7
+on clk_core and chain 8 + N on rxclkN. The functional constraints time each
+scan pin in its chain's domain, so the pins' timing and the hand-off port
+timing stay as they were. A chain 0 that ended on rxclk0 flops would be
+timed from rxclk0 to clk_core with a 1 ps setup requirement (rxclk0's edge at
+1,599 ps, clk_core's at 1,600 ps), about -330 ps at SS. The lane chains
+therefore get shorter, and the core chains carry lane segments inside them.
+
+- Release 2.0's stitch runs first and gives its twelve chains, each ordered
+  by placement as before.
+- Lane N and core chains 2N and 2N + 1 share their flops in three equal
+  parts. The lane flops farthest east leave the lane chain, the lower half
+  for chain 2N and the upper half for chain 2N + 1. Each lane segment is
+  ordered by placement on its own, and the lane chain's remaining flops are
+  ordered again.
+- A lane segment goes into its core chain once, at the point where the
+  detour to the segment and back is shortest. A core chain therefore runs
+  clk_core, rxclkN, clk_core and changes tree exactly twice. The lane chains
+  stay in one tree.
+- Both flops of every link between trees hang on an ungated branch of their
+  tree and neither is a synchronizer's first stage. With ``scan_en`` held at
+  1, the timer passes no edge through a clock gate, so a gated flop at a link
+  would leave that link untimed in the flow's shift-mode repair. Where the
+  nearest flop is gated, it swaps places with the nearest ungated one.
+- No chain ends on a synchronizer's first stage or on a lock-up latch, and
+  no spare flop is on a chain. The spare islands are placed after the
+  stitch.
+
+Lock-up latches
+~~~~~~~~~~~~~~~
+
+Each change of tree has a lock-up latch of the launching tree between the
+last flop of one segment and the first flop of the next. The latch is a
+DLLx1 (RVT), transparent while its clock is low. Its clock pin joins the
+launching flop's own clock net, so the tree step hangs it on the launching
+tree beside ordinary registers. Global placement leaves a latch between its
+two flops, which can put it on a far branch of the launching tree and out of
+reach of that tree's spare flops, so before legalization each latch moves
+beside its launching flop (``flow/lockup_place.tcl``). The long wire of a
+link is then the latch's output to the other tree. The latches are named
+``scan_lockup_C_K`` for chain C and its K-th change of tree (K = 0 into the
+lane segment, K = 1 out of it), 16 latches in all.
+
+In shift mode every tree runs on ``scan_clk``. The launching flop changes at
+the rising edge of its tree, the latch passes the bit at the falling edge and
+holds it through the next rising edge, and the capturing flop in the other
+tree samples it at that edge. Hold therefore has half a scan period, 5 ns,
+less the skew between the trees, and setup has the other half. Without the
+latch, hold would rest on the skew between two trees of about 300 ps
+insertion each.
+
+In functional mode ``scan_en`` is 0, but the ASAP7 scan flop's SI setup and
+hold checks have no condition, so each latch to SI path is timed between
+asynchronous clocks (an rxclk0 latch opening at 799.5 ps into a clk_core SI
+captured at 800 ps). Release 2.1's functional constraints
+(``constraints/rha_1250_chains_func.sdc``) are release 2.0's with the 16
+latches added: each latch to SI path is bounded at 500 ps without clock
+latency, like the lane crossings, and has no hold check. Sign-off's
+equivalence check compares the layout with ``scan_en`` at 0, so it shows that
+SI does not reach the function in that mode. The latches are listed in
+sign-off's structure check by their name pattern.
+
+Chain table
+~~~~~~~~~~~
+
+A lock-up latch adds no shift cycle. Each scan flop drives the next SI from
+its inverting output and the latches and repair buffers do not invert, so a
+chain of an even number of flops gives the shifted bit at ``scan_out`` and an
+odd number its complement.
+
+=====  =============  ====================  ====================  ==============  ==============
+Chain  Pins           Release 2.0           Release 2.1           Output, 2.1     Load, 2.1
+=====  =============  ====================  ====================  ==============  ==============
+0-7    scan_in/out    clk_core, 931 flops   clk_core, rxclkN,     true            11.86 us
+       [0] to [7]                           clk_core; 1,186 flops
+8-11   scan_in/out    rxclkN, 1,695 flops   rxclkN, 1,185 flops   complement      11.85 us
+       [8] to [11]
+=====  =============  ====================  ====================  ==============  ==============
+
+Chains 2N and 2N + 1 carry 255 flops of lane N each. A load of the longest
+chain takes 11.86 us at 100 MHz in place of 16.95 us. The tester keeps its
+pins, its clock and its port timing. Its pattern set must be generated again
+for the new chain order and lengths, and its unload compare takes the new
+output polarity of chains 0 to 7. ``scan_clk`` must keep a low phase of at
+least 4 ns, the latch's half of the link budget with the trees' skew taken
+off.
+
+Extraction of the core trunk
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 2.0 sign-off's extraction read the clk_core trunk about 10 ps
+later at FF than the flow's, and shift-mode hold on the lane-to-core
+crossings failed by 4.2 ps in the first sign-off (run 021). The cause lies in
+one net. ``clock_trunk_entry``, from the trunk's entry buffer to its middle
+buffer, is routed as one straight M6 run of 140.8 um with 10.5 fF of coupling.
+Sign-off's extractor gives that run as one resistor of 1,673 ohm, splits its
+ground capacitance between the two ends and puts all of its coupling on the
+far end. The flow's extractor cuts the same run into 34 pieces of 49 ohm and
+spreads the capacitance along them. The totals agree (1,853 and 1,859 ohm,
+20.8 and 22.9 fF), but the wire's Elmore delay is 20.6 ps in the flow's
+parasitics and 29.8 ps in sign-off's. Both read the same via resistances
+(17.2, 11.8, 8.2 and 6.3 ohm a cut on V1 to V3, V4 and V5, V6 and V7, and V8),
+each ECO round writes its database after its last extraction, and the kit's
+extraction rules hold one corner, so none of these adds to the gap. Run 024
+gives the figures.
+
+The lumping sits inside sign-off's extractor, which the project cannot
+change, so release 2.1 keeps the margin. The last ECO round gives the
+crossing capture pins 11.0 ps more hold uncertainty (``ECO_CROSSING_GAP``),
+the hold that the gap took from the worst crossing on release 2.0's layout,
+in place of release 2.0's 10 ps. The links between trees need no such
+margin, because their lock-up latches give them half a scan period.
+
+Floorplan, Vt plan and ECO rounds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 has release 2.0's floorplan: the fixed die and core boxes, the
+macro origins, the pins and pin order, the power grid and feed points, the
+lane regions, the clock trees and the release 1.2 spare islands placed with
+the design before detailed placement. ``make chains-floorplan`` holds it to
+release 1.0's final layout. The Vt plan is release 2.0's (1.25 GHz grade,
+Vt plan), and the 16 lock-up latches are RVT. We expect the SLVT share near
+release 2.0's 5.69%.
+
+Release 2.1 has its own flow settings (``flow/config_1250_chains.mk``) on top
+of the grade's. They name its stitch script and chain bounds, turn on the
+functional ECO round's removal of lane-input delay cells that the extracted
+wires no longer need, and set the crossing margin. These steps used to key on
+the SDC file's name, which left the clean-up out of release 2.0. They are
+now settings (``ECO_FUNC_LANE_INPUTS`` and ``ECO_SHIFT_REALIGN``), off unless
+a config turns them on and stamped into the route stage. Releases 1.0 to 2.0
+keep what they built: the base grade has both on, release 2.0 the clock
+realignment only.
+
+Global route
+~~~~~~~~~~~~
+
+Release 2.0's global route ended with 26 gcell edges one track over their
+derated capacity (M2 6, M4 14, M6 6), which detailed routing cleared. They
+sat in two kinds of place. Sixteen lay over the top of the abutted bank 1 and
+bank 2 SRAMs, under a cluster of bank 2 and bank 3 registers at 73 to 84%
+density against the placer's 70%. Nine lay at the top corners of SRAM pin
+edges (banks 2, 4, 5 and 6), where the top pins (``addr_in``, ``we_in``,
+``ce_in``, ``clk``) sit and where, below the SRAM tops, only M6 runs east and
+west. The channels between facing pin edges are 23.5 um wide and fill with
+each bank's SRAM interface logic, so the rest of a bank's logic is placed
+above the row, for banks 2, 3, 5 and 6 24 to 63 um west of their own SRAM's
+pins. Their address and control nets, 33 of them, then run east along the
+row's top edge through the only room there is. Router options and layer
+adjustments did not clear the edges, and moving cells only in detailed
+placement moved them elsewhere.
+
+Release 2.1 therefore keeps the global placer's density at 40% in a 9 um
+band over the whole SRAM row, up to the queue, which covers the measured
+cluster (42.75 to 50.73 um), and in a 6 x 20 um strip beside the top of each
+pin edge (``flow/sram_row_top.tcl``). The blockages steer global placement
+only and are taken out after it, so legalization, the tree and repair still
+use those rows and no DEF carries them. The route stage then starts detailed
+routing only from a global route with no gcell over its capacity
+(``flow/grt_overflow.tcl``), a gate that release 2.0's global route fails.
+Narrower bands over the abutted pairs alone left one or two edges, and the
+result moves with any change of placement, so the band covers the whole row.
+Run 025 gives the figures.
+
+Two more placement rules came with the band:
+
+- Every scan pin has a BUFx2 of its own, kept from repair. Sign-off wants a
+  buffer at each port that switches, and whether repair puts one at a
+  chain's end depends on where the end is placed.
+- The spare islands are fixed, and the top edge between the lane 0 and lane
+  1 islands lies just beyond the spares' 55 um reach from every island. The
+  band pushed a bank 2 register there (55.3 um), so the rows where no
+  island's center is within 53 um are blocked before legalization
+  (``flow/spare_reach.tcl``). Release 2.0 had no register there by chance
+  (51.3 um at most).
+
 RTL freeze
 ----------
 
