@@ -62,3 +62,10 @@ export HOLD_SLACK_MARGIN      = 2
 # GLOBAL ROUTE
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route_post.tcl
+
+# ECO ROUNDS
+# The functional round takes out lane-input delay cells that the extracted
+# wires no longer need, and the shift round aligns the lane trees with the
+# core's once more.
+export ECO_FUNC_LANE_INPUTS = 1
+export ECO_SHIFT_REALIGN    = 1

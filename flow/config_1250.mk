@@ -17,3 +17,8 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros_1250.tcl
 # release 1.2 one (flow/spares.toml), written as Tcl by make.
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/spares_1250.tcl
 export SPARE_PLAN_TCL      ?= $(WORK_HOME)/spares/plan.tcl
+
+# ECO ROUNDS
+# Release 2.0 was routed without the lane-input clean-up, and keeps it off so
+# that its layout rebuilds unchanged.
+export ECO_FUNC_LANE_INPUTS = 0

@@ -100,7 +100,13 @@ proc lane_input_cells {block port} {
   }
 }
 
-if {$mode eq "rha_func"} {
+# A round does only what its settings ask for, unset meaning off.
+proc eco_setting {name} {
+  return [expr {[info exists ::env($name)] && $::env($name) eq "1"}]
+}
+set round $::env(ECO_ROUND)
+
+if {$round eq "func" && [eco_setting ECO_FUNC_LANE_INPUTS]} {
   set spare {}
   foreach bterm [$block getBTerms] {
     if {![string match lane*_data* [$bterm getName]]} {
@@ -151,7 +157,7 @@ if {$mode eq "rha_func"} {
 # SCAN CLOCK BRANCHES
 # The branches were set on estimated wires. On the extracted ones each lane's
 # tree is brought to the core's mean arrival again, one rebuild at most.
-if {$mode eq "rha_shift"} {
+if {$round eq "shift" && [eco_setting ECO_SHIFT_REALIGN]} {
   set muxes [scan_clock_muxes $block]
   set means [scan_branch_means $muxes]
   scan_branch_report "routed" $muxes $means

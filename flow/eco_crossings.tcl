@@ -3,8 +3,9 @@
 # own clock muxes, and the paths from a lane's registers into the core side's
 # synchronizer first stages and lane words are timed for hold between the two
 # trees. Sign-off's extraction reads the core trunk about 10 ps slower at FF
-# than the flow's does, so those paths keep 10 ps more hold uncertainty here,
-# on their capture pins alone, and the flow's repair takes them to the margin.
+# than the flow's does, so those paths keep that much more hold uncertainty
+# here (ECO_CROSSING_GAP, in ps), on their capture pins alone, and the flow's
+# repair takes them to the margin.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -21,7 +22,7 @@ proc extract {} {
   read_spef $spef
 }
 
-set crossing_gap 10.0
+set crossing_gap [expr {[info exists ::env(ECO_CROSSING_GAP)] ? $::env(ECO_CROSSING_GAP) : 10.0}]
 set hold_margin 5.0
 proc constrain {} {
   read_sdc $::env(ECO_SDC)

@@ -24,6 +24,13 @@ MACROS_TCL   ?= $(FLOW_DIR)/macros.tcl
 LEGAL_FILES  ?= $(FLOW_DIR)/release_regions.tcl $(FLOW_DIR)/connect_supplies.tcl
 # A last ECO script on the routed database, after the functional and shift rounds.
 ROUTE_LAST_ECO ?=
+# A check of the global route that must pass before detailed routing starts.
+GRT_GATE ?=
+# The stitch hook and what it sources, a hook before global placement, and
+# the SDC that the netlist was synthesized with, where a layout adds to it.
+STITCH_FILES   ?= $(FLOW_DIR)/scan_stitch.tcl
+GLOBAL_PLACE_FILES ?=
+FLOW_SYNTH_SDC ?= $(FLOW_SDC)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CONFIG) FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(FLOW_BUILD) \
@@ -52,26 +59,26 @@ $(INPUTS)/$(1).sum: export SETTINGS = $$(call section,$(common) $(3))
 endef
 
 # STAGES
-$(eval $(call stamp,synth,$(NETLIST) $(FLOW_SDC),))
+$(eval $(call stamp,synth,$(NETLIST) $(FLOW_SYNTH_SDC),))
 $(eval $(call stamp,outline,$(RESULTS)/1_synth.odb $(OUTLINE_TCL),))
 $(eval $(call stamp,floorplan,$(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc $(FLOW_BUILD)/outline/core_area $(FLOW_BUILD)/outline/die_area $(FLOW_DIR)/scan_swap.tcl,FLOORPLAN))
 $(eval $(call stamp,macros,$(RESULTS)/2_1_floorplan.odb $(MACROS_TCL),MACROS))
 $(eval $(call stamp,taps,$(RESULTS)/2_2_floorplan_macro.odb,MACROS))
 $(eval $(call stamp,pdn,$(RESULTS)/2_3_floorplan_tapcell.odb $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/post_pdn.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/clock_roots.tcl $(FLOW_DIR)/lane_regions.tcl $(FLOW_DIR)/power_feeds.tcl,POWER GRID AND PINS))
-$(eval $(call stamp,stitch,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(FLOW_DIR)/scan_stitch.tcl,PLACEMENT))
-$(eval $(call stamp,global,$(RESULTS)/3_2_place_iop.odb $(RESULTS)/2_floorplan.sdc,PLACEMENT))
+$(eval $(call stamp,stitch,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(STITCH_FILES),PLACEMENT))
+$(eval $(call stamp,global,$(RESULTS)/3_2_place_iop.odb $(RESULTS)/2_floorplan.sdc $(GLOBAL_PLACE_FILES),PLACEMENT))
 $(eval $(call stamp,resize,$(RESULTS)/3_3_place_gp.odb $(RESULTS)/2_floorplan.sdc,PLACEMENT))
 $(eval $(call stamp,legal,$(RESULTS)/3_4_place_resized.odb $(RESULTS)/2_floorplan.sdc $(LEGAL_FILES),PLACEMENT))
 $(eval $(call stamp,cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(FLOW_SDC) $(SHIFT_SDC) $(FLOW_DIR)/clock_tree_pre.tcl $(FLOW_DIR)/clock_tree_post.tcl $(FLOW_DIR)/scan_clock.tcl $(FLOW_DIR)/scan_branches.tcl $(wildcard $(PROJECT_DIR)/tools/hooks/clock_tree.tcl $(PROJECT_DIR)/tools/hooks/scan_clock.tcl $(PROJECT_DIR)/tools/hooks/repair.tcl),CLOCK TREE))
 $(eval $(call stamp,grt,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(FLOW_DIR)/global_route_post.tcl $(wildcard $(PROJECT_DIR)/tools/hooks/repair.tcl),GLOBAL ROUTE))
-$(eval $(call stamp,route,$(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(FLOW_SDC) $(SHIFT_SDC) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/scan_branches.tcl $(wildcard $(PROJECT_DIR)/tools/hooks/repair.tcl) $(ROUTE_LAST_ECO),))
+$(eval $(call stamp,route,$(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(FLOW_SDC) $(SHIFT_SDC) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/scan_branches.tcl $(wildcard $(PROJECT_DIR)/tools/hooks/repair.tcl) $(ROUTE_LAST_ECO) $(GRT_GATE),ECO ROUNDS))
 $(eval $(call stamp,final,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc,))
 $(eval $(call stamp,placed,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(FLOW_SDC) $(FLOW_DIR)/placed_checks.tcl,))
 
 $(RESULTS)/1_synth.odb: $(INPUTS)/synth.sum
 	mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
-	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
+	cp $(FLOW_SYNTH_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 
 $(FLOW_BUILD)/outline/core_area $(FLOW_BUILD)/outline/die_area &: $(INPUTS)/outline.sum
@@ -135,12 +142,13 @@ route_clean = test -f $(1) || { echo "detailed route: no report $(1)"; exit 1; }
 	if grep -q "violation type" $(1); then echo "detailed route: $$(grep -c 'violation type' $(1)) violations left in $(1)"; exit 1; fi
 
 $(RESULTS)/5_route.odb: $(INPUTS)/route.sum
+	$(if $(GRT_GATE),GRT_CHECK_DB=$(RESULTS)/5_1_grt.odb $(RUN_SCRIPT)$(GRT_GATE) RUN_LOG_NAME_STEM=5_1_grt_gate)
 	$(ORFS) do-5_2_route
 	@$(call route_clean,$(REPORTS)/5_route_drc.rpt)
 	$(ORFS) do-5_3_fillcell
-	ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_func.odb ECO_SDC=$(FLOW_SDC) \
+	ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_func.odb ECO_SDC=$(FLOW_SDC) ECO_ROUND=func \
 		$(RUN_SCRIPT)$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_func
-	ECO_INPUT=5_4_eco_func.odb ECO_OUTPUT=5_5_eco_shift.odb ECO_SDC=$(SHIFT_SDC) \
+	ECO_INPUT=5_4_eco_func.odb ECO_OUTPUT=5_5_eco_shift.odb ECO_SDC=$(SHIFT_SDC) ECO_ROUND=shift \
 		$(RUN_SCRIPT)$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_shift
 	$(if $(ROUTE_LAST_ECO),ECO_INPUT=5_5_eco_shift.odb ECO_OUTPUT=5_6_eco_last.odb ECO_SDC=$(SHIFT_SDC) \
 		$(RUN_SCRIPT)$(ROUTE_LAST_ECO) RUN_LOG_NAME_STEM=5_6_eco_last)

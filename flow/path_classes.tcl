@@ -4,6 +4,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 if {$::env(PATH_STAGE) eq "placed"} {
   load_design 3_place.odb 3_place.sdc
+  read_sdc $::env(SDC_FILE)
   estimate_parasitics -placement
 } else {
   load_design 6_final.odb 6_final.sdc

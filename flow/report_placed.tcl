@@ -1,5 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
+# The placed SDC dates from before the scan stitch, so the flow's own SDC is
+# read again for what it says about cells that the stitch added.
+read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
