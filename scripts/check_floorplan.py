@@ -22,6 +22,10 @@ LANES = 4
 WEST_PORTS = ["clk_core", "core_rst_n", "scan_clk", "test_mode", "scan_en"] + [
     f"lane{lane}_rst_n" for lane in range(LANES)]
 RESET_PORTS = ["core_rst_n"] + [f"lane{lane}_rst_n" for lane in range(LANES)]
+SPARE_PREFIX = "spare_"
+LATCH_MASTER = re.compile(r"D[HL]Lx\d")
+LOCKUP_MASTER = re.compile(r"DLLx[123]_ASAP7_75t_(R|L|SL)")
+LOCKUP_NAME = re.compile(r"scan_lockup_\d+_\d+")
 
 
 def plain(name):
@@ -34,14 +38,31 @@ def layer_number(layer):
 
 
 # SETTINGS
-def read_settings(path):
-    settings = {}
-    pattern = re.compile(r"^\s*(?:override\s+)?(?:export\s+)?([A-Z0-9_]+)\s*[:?]?=\s*(.*?)\s*$")
+# Include lines are followed in place, as make reads them. The only variable an
+# include may hold is the including file's own folder.
+def read_settings(path, settings=None, depth=0):
+    settings = {} if settings is None else settings
+    if depth > 8:
+        raise ValueError(f"{path}: includes nested too deep")
+    pattern = re.compile(r"^\s*(?:override\s+)?(?:export\s+)?([A-Z0-9_]+)\s*([:?]?)=\s*(.*?)\s*$")
+    include = re.compile(r"^\s*(-?include|sinclude)\s+(.*?)\s*$")
+    folder = os.path.dirname(os.path.abspath(path))
     with open(path) as stream:
         for line in stream:
-            match = pattern.match(line)
+            match = include.match(line)
             if match:
-                settings[match.group(1)] = match.group(2)
+                names = match.group(2).replace("$(dir $(lastword $(MAKEFILE_LIST)))", folder + "/")
+                for name in names.split():
+                    if "$" in name:
+                        raise ValueError(f"{path}: cannot resolve the include {name}")
+                    name = os.path.join(folder, name)
+                    if match.group(1) != "include" and not os.path.exists(name):
+                        continue
+                    read_settings(name, settings, depth + 1)
+                continue
+            match = pattern.match(line)
+            if match and not (match.group(2) == "?" and match.group(1) in settings):
+                settings[match.group(1)] = match.group(3)
     return settings
 
 
@@ -482,14 +503,17 @@ def check_layers(report, layout, settings):
                  if not high else f"supply wires above {TOP_LAYER}: {high}")
 
 
-def check_scan(report, layout, library, netlist, spares=None):
+def check_scan(report, layout, library, netlist, spares=None, bounds=None):
+    if bounds is not None and spares is None:
+        spares = {name: None for name, entry in layout.components.items()
+                  if plain(name).startswith(SPARE_PREFIX) and library.is_scan_flop(entry[0])}
     skipped = spares or {}
     flops = [name for name, entry in layout.components.items()
              if library.is_scan_flop(entry[0]) and name not in skipped]
     plain_flops = [name for name, entry in layout.components.items()
                    if entry[0] in library.sequential and entry[0] not in library.clock_gates
                    and not library.is_scan_flop(entry[0]) and not {"RESETN", "SETN"} & library.inputs[entry[0]]
-                   and name not in skipped]
+                   and name not in skipped and not (bounds is not None and LOCKUP_NAME.fullmatch(plain(name)))]
     report.check("scan flops", not plain_flops, f"{len(flops)} scan flops, every flop without an asynchronous reset"
                  if not plain_flops else f"{len(plain_flops)} plain flops, such as {[plain(n) for n in plain_flops[:3]]}")
 
@@ -499,6 +523,24 @@ def check_scan(report, layout, library, netlist, spares=None):
         if source and netlist.flop_domain(source) != netlist.flop_domain(flop):
             first_stages.add(flop)
 
+    if bounds is None:
+        on_chain, spares_on_chain = check_chains(report, layout, netlist, flops, first_stages, skipped)
+    else:
+        on_chain, spares_on_chain = check_balanced_chains(report, layout, netlist, flops, first_stages, skipped, bounds)
+
+    loose = [flop for flop in flops if not netlist.reaches_port(netlist.pin_net[flop].get("SE"), "scan_en")]
+    report.check("scan enable", not loose, "scan_en drives every SE through buffers" if not loose
+                 else f"{len(loose)} SE pins not on scan_en, such as {[plain(n) for n in loose[:3]]}")
+
+    if spares is not None:
+        spare_flops = [name for name in spares if library.is_scan_flop(layout.components[name][0])]
+        found = [f"{plain(name)} on chain {chain}" for name, chain in sorted(spares_on_chain.items())]
+        report.check("spare scan", (spare_flops or bounds is not None) and not found,
+                     f"none of the {len(spare_flops)} spare flops on a scan chain" if spare_flops and not found
+                     else "; ".join(found) if found else "no spare flops in the layout")
+
+
+def check_chains(report, layout, netlist, flops, first_stages, skipped):
     on_chain = set()
     spares_on_chain = {}
     problems = []
@@ -550,16 +592,171 @@ def check_scan(report, layout, library, netlist, spares=None):
                  f"{len(first_stages)} synchronizer first stages, none at a chain's end"
                  if not problems else "; ".join(problems))
 
-    loose = [flop for flop in flops if not netlist.reaches_port(netlist.pin_net[flop].get("SE"), "scan_en")]
-    report.check("scan enable", not loose, "scan_en drives every SE through buffers" if not loose
-                 else f"{len(loose)} SE pins not on scan_en, such as {[plain(n) for n in loose[:3]]}")
+    return on_chain, spares_on_chain
 
-    if spares is not None:
-        spare_flops = [name for name in spares if library.is_scan_flop(layout.components[name][0])]
-        found = [f"{plain(name)} on chain {chain}" for name, chain in sorted(spares_on_chain.items())]
-        report.check("spare scan", spare_flops and not found,
-                     f"none of the {len(spare_flops)} spare flops on a scan chain" if spare_flops and not found
-                     else "; ".join(found) if found else "no spare flops in the layout")
+
+# BALANCED CHAINS
+# Chains that cross clock trees through lock-up latches, with the bounds of the
+# config (SCAN_MAX_CHAIN_FLOPS, SCAN_MAX_TREE_CHANGES).
+def scan_bounds(settings):
+    keys = ("SCAN_MAX_CHAIN_FLOPS", "SCAN_MAX_TREE_CHANGES")
+    given = [key for key in keys if key in settings]
+    if not given:
+        return None
+    if len(given) != len(keys):
+        raise ValueError(f"{given[0]} is set without {[key for key in keys if key not in given][0]}")
+    values = []
+    for key in keys:
+        if not re.fullmatch(r"\d+", settings[key]):
+            raise ValueError(f"{key} is '{settings[key]}', not a whole number")
+        values.append(int(settings[key]))
+    return tuple(values)
+
+
+def tree(domain):
+    return domain or "no traced clock"
+
+
+def trace_balanced(netlist, chain, skipped, owner, spares_on_chain):
+    net = netlist.port_net.get(f"scan_in[{chain}]") or netlist.port_net.get(f"scan_in\\[{chain}\\]")
+    steps = []
+    if net is None:
+        return steps, False, f"chain {chain} is missing: scan_in[{chain}] is on no net"
+    while True:
+        loads = netlist.buffered_loads(net)
+        following = [inst for inst, pin in loads if inst != "PIN"
+                     and (pin == "SI" or (pin == "D" and LATCH_MASTER.match(netlist.master(inst))))]
+        ports = sorted(plain(pin) for inst, pin in loads if inst == "PIN" and plain(pin).startswith("scan_out"))
+        for inst in following:
+            if inst in skipped:
+                spares_on_chain.setdefault(inst, chain)
+        own = [inst for inst in following if inst not in skipped]
+        if not own and len(following) == 1 and not ports:
+            own = following
+        count = sum(1 for inst in steps if inst not in skipped and not LATCH_MASTER.match(netlist.master(inst)))
+        if len(own) == 1 and not ports:
+            inst = own[0]
+            if inst in steps:
+                return steps, False, f"chain {chain} loops back to {plain(inst)} after {count} flops"
+            if inst in owner:
+                return steps, False, f"chain {chain} runs into {plain(inst)} of chain {owner[inst]} after {count} flops"
+            steps.append(inst)
+            net = netlist.output_net(inst)
+            if net is None:
+                return steps, False, f"chain {chain} stops at {plain(inst)}, whose output is open"
+            continue
+        if not own and ports == [f"scan_out[{chain}]"]:
+            return steps, True, None
+        if not own and ports:
+            return steps, True, f"chain {chain} ends at {', '.join(ports)}, not at scan_out[{chain}]"
+        if not own and not steps:
+            return steps, False, f"chain {chain} is missing: scan_in[{chain}] reaches no scan input"
+        if not own:
+            return steps, False, f"chain {chain} breaks after {count} flops at {plain(steps[-1])}"
+        return steps, False, (f"chain {chain} forks after {count} flops into "
+                              f"{[plain(inst) for inst in own[:3]] + ports[:1]}")
+
+
+def check_lockup(netlist, chain, latch, change, launching):
+    problems = []
+    master = netlist.master(latch)
+    if not LOCKUP_MASTER.fullmatch(master):
+        problems.append(f"chain {chain} has {plain(latch)} of {master} at a change of tree, not a DLLx1, DLLx2 or DLLx3")
+    if plain(latch) != f"scan_lockup_{chain}_{change}":
+        problems.append(f"chain {chain} has {plain(latch)} at change {change}, not scan_lockup_{chain}_{change}")
+    clock = netlist.domain(netlist.pin_net[latch].get("CLK"))
+    if clock != launching:
+        problems.append(f"chain {chain} clocks the lock-up latch {plain(latch)} from {tree(clock)}, "
+                        f"not from the launching tree {tree(launching)}")
+    return problems
+
+
+def check_balanced_chains(report, layout, netlist, flops, first_stages, skipped, bounds):
+    most_flops, most_changes = bounds
+    owner = {}
+    spares_on_chain = {}
+    problems = []
+    longest = latch_count = change_count = 0
+    for chain in range(CORE_CHAINS + LANES):
+        wanted = "clk_core" if chain < CORE_CHAINS else f"rxclk{chain - CORE_CHAINS}"
+        steps, complete, problem = trace_balanced(netlist, chain, skipped, owner, spares_on_chain)
+        if problem:
+            problems.append(problem)
+        steps = [inst for inst in steps if inst not in skipped]
+        for inst in steps:
+            owner[inst] = chain
+        if not complete or not steps:
+            continue
+
+        # SEGMENTS
+        segments = []
+        latches = []
+        waiting = []
+        last = None
+        for inst in steps:
+            if LATCH_MASTER.match(netlist.master(inst)):
+                waiting.append(inst)
+                latches.append(inst)
+                continue
+            domain = netlist.flop_domain(inst)
+            if last is None:
+                problems.extend(f"chain {chain} begins with the latch {plain(latch)}" for latch in waiting)
+                segments.append([domain, 1])
+            elif domain != segments[-1][0]:
+                change = len(segments) - 1
+                launching = segments[-1][0]
+                if not waiting:
+                    problems.append(f"chain {chain} changes from {tree(launching)} to {tree(domain)} after "
+                                    f"{plain(last)} without a lock-up latch")
+                elif len(waiting) > 1:
+                    problems.append(f"chain {chain} has {len(waiting)} latches between {plain(last)} and "
+                                    f"{plain(inst)}, not one")
+                for latch in waiting:
+                    problems.extend(check_lockup(netlist, chain, latch, change, launching))
+                segments.append([domain, 1])
+            else:
+                problems.extend(f"chain {chain} has the latch {plain(latch)} after {plain(last)}, where the tree "
+                                f"does not change" for latch in waiting)
+                segments[-1][1] += 1
+            waiting = []
+            last = inst
+        problems.extend(f"chain {chain} ends on the lock-up latch {plain(latch)}" for latch in waiting)
+        if last is None:
+            problems.append(f"chain {chain} holds no flop")
+            continue
+
+        # BOUNDS
+        count = sum(length for domain, length in segments)
+        changes = len(segments) - 1
+        first = next(inst for inst in steps if not LATCH_MASTER.match(netlist.master(inst)))
+        if count > most_flops:
+            problems.append(f"chain {chain} has {count} flops, over the bound of {most_flops}")
+        if changes > most_changes:
+            problems.append(f"chain {chain} changes tree {changes} times, more than {most_changes}")
+        if segments[0][0] != wanted:
+            problems.append(f"chain {chain} begins on {tree(segments[0][0])} at {plain(first)}, not on {wanted}")
+        if segments[-1][0] != wanted:
+            problems.append(f"chain {chain} ends on {tree(segments[-1][0])} at {plain(last)}, not on {wanted}")
+        if last in first_stages:
+            problems.append(f"chain {chain} ends on the synchronizer first stage {plain(last)}")
+        longest = max(longest, count)
+        latch_count += len(latches)
+        change_count += changes
+        trees = ", ".join(f"{tree(domain)} {length}" for domain, length in segments)
+        print(f"     chain {chain:2d} {wanted:8s} {count:5d} flops: {trees}; "
+              f"latches {' '.join(plain(latch) for latch in latches) or 'none'}; last {plain(last)}")
+
+    missing = [flop for flop in flops if flop not in owner]
+    if missing:
+        problems.append(f"{len(missing)} scan flops on no chain, such as {[plain(n) for n in missing[:3]]}")
+    stray = [name for name in layout.components if LOCKUP_NAME.fullmatch(plain(name)) and name not in owner]
+    if stray:
+        problems.append(f"{len(stray)} lock-up latches on no chain, such as {[plain(n) for n in stray[:3]]}")
+    report.check("scan chains", not problems, f"{CORE_CHAINS} core chains and {LANES} lane chains, longest "
+                 f"{longest} flops of at most {most_flops}, {latch_count} lock-up latches at {change_count} changes "
+                 f"of tree, at most {most_changes} a chain, {len(first_stages)} synchronizer first stages, none at a "
+                 f"chain's end" if not problems else "; ".join(problems))
+    return set(owner), spares_on_chain
 
 
 # SPARE CELLS
@@ -853,9 +1050,13 @@ def main():
     parser.add_argument("--used", metavar="FIX", help="fix plan (flow/metal.toml) whose spares are in use")
     parser.add_argument("--only-spares", action="store_true",
                         help="run only the scan and spare checks, for a routed final layout")
+    parser.add_argument("--only-scan", action="store_true",
+                        help="run only the scan checks; a spare plan given only names the spares")
     args = parser.parse_args()
     if args.only_spares and not args.spares:
         parser.error("--only-spares needs --spares")
+    if args.only_spares and args.only_scan:
+        parser.error("--only-spares and --only-scan exclude each other")
 
     library = Library()
     lefs = sorted(glob.glob(os.path.join(args.platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
@@ -869,23 +1070,32 @@ def main():
     for path in libs:
         library.read_liberty(path)
 
-    settings = read_settings(args.config)
+    report = Report()
+    try:
+        settings = read_settings(args.config)
+    except (OSError, ValueError) as error:
+        print(f"FAIL settings: cannot read {args.config}: {error}")
+        return 1
+    try:
+        bounds = scan_bounds(settings)
+    except ValueError as error:
+        report.check("scan bounds", False, f"{args.config}: {error}")
+        bounds = None
     layout = Layout(args.def_file)
     netlist = Netlist(layout, library)
-    report = Report()
-    if not args.only_spares:
+    if not args.only_spares and not args.only_scan:
         core, macros = check_outline(report, layout, library, settings, args.netlist)
         check_macros(report, layout, library, settings, core, macros)
         check_pins(report, layout)
         check_layers(report, layout, settings)
     if not args.spares:
-        check_scan(report, layout, library, netlist)
+        check_scan(report, layout, library, netlist, bounds=bounds)
     else:
         try:
             plan = SparePlan(args.spares)
         except (OSError, ValueError, KeyError, TypeError, tomllib.TOMLDecodeError) as error:
             report.check("spare plan", False, f"cannot read {args.spares}: {error}")
-            check_scan(report, layout, library, netlist)
+            check_scan(report, layout, library, netlist, bounds=bounds)
             print(f"floorplan check: {report.failures} failed")
             return 1
         used = set()
@@ -895,8 +1105,9 @@ def main():
             except (OSError, ValueError, KeyError, TypeError, tomllib.TOMLDecodeError) as error:
                 report.check("fix plan", False, f"cannot read {args.used}: {error}")
         spares, strays = find_spares(layout, plan)
-        check_scan(report, layout, library, netlist, spares)
-        check_spares(report, layout, library, netlist, plan, spares, strays, used)
+        check_scan(report, layout, library, netlist, spares, bounds)
+        if not args.only_scan:
+            check_spares(report, layout, library, netlist, plan, spares, strays, used)
     print(f"floorplan check: {report.failures} failed")
     return 1 if report.failures else 0
 

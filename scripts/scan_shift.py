@@ -11,6 +11,8 @@ CHAINS = 12
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF")
+# Lock-up latches pass D to Q without inverting and add no shift cycle.
+LATCH = re.compile(r"^D[HL]Lx")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|[().,;=\[\]:{}]")
 
 
@@ -91,59 +93,64 @@ class Netlist:
                 else:
                     self.loads[net].append((name, pin))
 
-    # Scan inputs that a net reaches through buffers and inverters, each with
-    # the inversions on the way, and the inversions up to the port if it
-    # reaches that.
+    # Scan inputs that a net reaches through buffers, inverters and lock-up
+    # latches, each with the inversions and latches on the way, and the
+    # inversions and latches up to the port if it reaches that.
     def scan_loads(self, net, port):
         found = []
-        port_inversions = None
-        pending = [(self.find(net), 0)]
+        port_path = None
+        pending = [(self.find(net), 0, ())]
         seen = set()
         while pending:
-            net, inversions = pending.pop()
+            net, inversions, latches = pending.pop()
             if net in seen:
                 continue
             seen.add(net)
             if net == port:
-                port_inversions = inversions
+                port_path = (inversions, latches)
             for inst, pin in self.loads.get(net, []):
                 master = self.masters[inst]
                 if SCAN_FLOP.match(master) and pin == "SI":
-                    found.append((inst, inversions))
+                    found.append((inst, inversions, latches))
+                elif LATCH.match(master) and pin == "D" and "Q" in self.outputs[inst]:
+                    pending.append((self.outputs[inst]["Q"], inversions, latches + (inst,)))
                 elif BUFFER.match(master) or INVERTER.match(master):
                     step = 1 if INVERTER.match(master) else 0
                     for output in self.outputs[inst].values():
-                        pending.append((output, inversions + step))
-        return found, port_inversions
+                        pending.append((output, inversions + step, latches))
+        return found, port_path
 
 
 def trace(netlist, chain):
     port_in = f"scan_in[{chain}]"
     port_out = netlist.find(f"scan_out[{chain}]")
     flops = []
+    latches = []
     inversions = 0
     net = port_in
     visited = set()
     while True:
-        found, port_inversions = netlist.scan_loads(net, port_out)
-        if len(found) == 1 and port_inversions is None:
-            flop, step = found[0]
+        found, port_path = netlist.scan_loads(net, port_out)
+        if len(found) == 1 and port_path is None:
+            flop, step, passed = found[0]
             if flop in visited:
-                return flops, inversions, f"loops back to {flop}"
+                return flops, latches, inversions, f"loops back to {flop}"
             visited.add(flop)
             flops.append(flop)
+            latches.extend(passed)
             inversions += step + 1
             # The scan flops have only QN, so each one inverts.
             net = netlist.outputs[flop].get("QN")
             if net is None:
-                return flops, inversions, f"{flop} drives nothing"
-        elif not found and port_inversions is not None:
-            return flops, inversions + port_inversions, None
+                return flops, latches, inversions, f"{flop} drives nothing"
+        elif not found and port_path is not None:
+            latches.extend(port_path[1])
+            return flops, latches, inversions + port_path[0], None
         elif not found:
-            return flops, inversions, f"ends after {len(flops)} flops without reaching scan_out[{chain}]"
+            return flops, latches, inversions, f"ends after {len(flops)} flops without reaching scan_out[{chain}]"
         else:
-            names = [flop for flop, step in found][:3]
-            return flops, inversions, f"forks after {len(flops)} flops into {names}"
+            names = [flop for flop, step, passed in found][:3]
+            return flops, latches, inversions, f"forks after {len(flops)} flops into {names}"
 
 
 def main():
@@ -165,22 +172,26 @@ def main():
     # CHAINS
     lengths = []
     inverts = []
+    latch_counts = []
     on_chain = set()
     failures = 0
     print(f"{'chain':>5s} {'flops':>6s} {'inversions':>10s} {'polarity':>9s}  first ... last")
     for chain in range(CHAINS):
-        flops, inversions, problem = trace(netlist, chain)
+        flops, latches, inversions, problem = trace(netlist, chain)
         if problem or not flops:
             print(f"{chain:5d} FAIL chain {problem or 'holds no flop'}")
             failures += 1
             lengths.append(0)
             inverts.append(0)
+            latch_counts.append(0)
             continue
         on_chain.update(flops)
         lengths.append(len(flops))
         inverts.append(inversions % 2)
+        latch_counts.append(len(latches))
         polarity = "inverted" if inversions % 2 else "true"
-        print(f"{chain:5d} {len(flops):6d} {inversions:10d} {polarity:>9s}  {flops[0]} ... {flops[-1]}")
+        through = f"  through {' '.join(latches)}" if latches else ""
+        print(f"{chain:5d} {len(flops):6d} {inversions:10d} {polarity:>9s}  {flops[0]} ... {flops[-1]}{through}")
     spare = (lambda name: name.startswith(args.spare_prefix)) if args.spare_prefix else (lambda name: False)
     chained_spares = sorted(name for name in on_chain if spare(name))
     if chained_spares:
@@ -200,8 +211,10 @@ def main():
         stream.write(f"localparam int CHAIN_COUNT = {CHAINS};\n")
         stream.write(f"localparam int CHAIN_LENGTH [CHAIN_COUNT] = '{{{', '.join(str(n) for n in lengths)}}};\n")
         stream.write(f"localparam bit CHAIN_INVERTS [CHAIN_COUNT] = '{{{', '.join(str(n) for n in inverts)}}};\n")
+        stream.write(f"localparam int CHAIN_LATCHES [CHAIN_COUNT] = '{{{', '.join(str(n) for n in latch_counts)}}};\n")
         stream.write(f"localparam int LONGEST_CHAIN = {max(lengths)};\n")
-    print(f"{sum(lengths)} scan flops on {CHAINS} chains, longest {max(lengths)}")
+    latched = f", {sum(latch_counts)} lock-up latches" if sum(latch_counts) else ""
+    print(f"{sum(lengths)} scan flops on {CHAINS} chains, longest {max(lengths)}{latched}")
     return 0
 
 

@@ -75,10 +75,13 @@ module rha_scan_tb;
   // SHIFT
   // scan_in changes half a period before each rising edge. After edge n the
   // chain of length L shows at scan_out the bit that entered at edge n - L + 1,
-  // inverted where the chain holds an odd number of inversions.
+  // inverted where the chain holds an odd number of inversions. L counts flops
+  // only: a lock-up latch is open while its clock is low and holds through the
+  // high phase, so it adds no cycle.
   initial begin
     logic expected;
     int failed_chains;
+    int latches;
 
     for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
       state[chain] = 32'h9E37_79B9 * (chain + 1);
@@ -116,6 +119,7 @@ module rha_scan_tb;
 
     // RESULT
     failed_chains = 0;
+    latches = 0;
     $display("chain  flops  polarity  checked  mismatches");
     for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
       $display("%5d %6d %9s %8d %11d", chain, CHAIN_LENGTH[chain], CHAIN_INVERTS[chain] ? "inverted" : "true",
@@ -123,11 +127,15 @@ module rha_scan_tb;
       if (mismatches[chain] != 0 || checked[chain] < CHECKED_BITS) begin
         failed_chains++;
       end
+      latches += CHAIN_LATCHES[chain];
     end
     if (failed_chains != 0) begin
       $error("SCAN FAIL: %0d of %0d chains broken", failed_chains, CHAIN_COUNT);
-    end else begin
+    end else if (latches == 0) begin
       $display("SCAN PASS: %0d chains shifted %0d bits each", CHAIN_COUNT, CHECKED_BITS);
+    end else begin
+      $display("SCAN PASS: %0d chains shifted %0d bits each, through %0d lock-up latches", CHAIN_COUNT, CHECKED_BITS,
+               latches);
     end
     $finish;
   end

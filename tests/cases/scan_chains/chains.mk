@@ -1,0 +1,2 @@
+export SCAN_MAX_CHAIN_FLOPS = 8
+export SCAN_MAX_TREE_CHANGES = 2
