@@ -1937,9 +1937,12 @@ Run 025 gives the figures.
 
 Two more placement rules came with the band:
 
-- Every scan pin has a BUFx2 of its own, kept from repair. Sign-off wants a
-  buffer at each port that switches, and whether repair puts one at a
-  chain's end depends on where the end is placed.
+- Every signal port that meets logic has a BUFx2 of its own, kept from
+  repair (``flow/port_buffers.tcl``, 161 ports). Sign-off wants a buffer at
+  each port that switches, and whether repair leaves one there depends on
+  placement: the first layouts of release 2.1 had none at ``scan_out[2]``
+  and then at ``res_ready``. The clocks have their trees, the lane inputs
+  their hold delay cells and ``scan_en`` its buffer tree.
 - The spare islands are fixed, and the top edge between the lane 0 and lane
   1 islands lies just beyond the spares' 55 um reach from every island. The
   band pushed a bank 2 register there (55.3 um), so the rows where no

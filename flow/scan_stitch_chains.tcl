@@ -221,35 +221,7 @@ foreach link $links {
 }
 close $link_report
 
-# PORT BUFFERS
-# Every scan pin gets a buffer of its own, kept from repair, so that no port
-# meets a flop or a latch directly wherever the chain's end is placed.
-set port_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-for {set chain 0} {$chain < 12} {incr chain} {
-  foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] kind {in out} {
-    set bterm [$block findBTerm $port]
-    set net [$bterm getNet]
-    set buffer [odb::dbInst_create $block $port_master "scan_${kind}_buffer_$chain"]
-    set inner [odb::dbNet_create $block "scan_${kind}_inner_$chain"]
-    if {$kind eq "in"} {
-      foreach iterm [$net getITerms] {
-        $iterm disconnect
-        $iterm connect $inner
-      }
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $inner
-    } else {
-      $bterm disconnect
-      $bterm connect $inner
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $inner
-    }
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    $buffer setLocation [[$block getCoreArea] xMin] [$box yMin]
-    $buffer setPlacementStatus PLACED
-    $buffer setDoNotTouch 1
-  }
-}
+source $::env(FLOW_DIR)/port_buffers.tcl
 
 set removed 0
 foreach net [$block getNets] {

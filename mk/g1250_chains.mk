@@ -17,7 +17,7 @@ CHAINS_FLOW_VARS = FLOW_BUILD=$(abspath $(CHAINS_FLOW)) CONFIG=$(abspath flow/co
                    CONFIG_FILES="$(abspath flow/config.mk flow/config_1250.mk flow/config_1250_chains.mk)" \
                    OUTLINE_TCL=$(abspath flow/outline_1250.tcl) MACROS_TCL=$(abspath flow/macros_1250.tcl) \
                    LEGAL_FILES="$(abspath flow/lockup_place.tcl flow/spare_reach.tcl flow/spares_1250.tcl flow/release_regions.tcl flow/connect_supplies.tcl $(CHAINS_SPARE_TCL))" \
-                   STITCH_FILES="$(abspath flow/scan_stitch.tcl flow/scan_stitch_chains.tcl)" \
+                   STITCH_FILES="$(abspath flow/scan_stitch.tcl flow/scan_stitch_chains.tcl flow/port_buffers.tcl)" \
                    GLOBAL_PLACE_FILES="$(abspath flow/sram_row_top.tcl flow/sram_row_release.tcl)" \
                    NETLIST=$(abspath $(CHAINS_NETLIST)) FLOW_SYNTH_SDC=$(abspath $(G1250_SDC)) \
                    FLOW_SDC=$(abspath $(CHAINS_SDC)) SHIFT_SDC=$(abspath $(G1250_SHIFT_SDC)) HANDOFF=$(CHAINS_HANDOFF) \
