@@ -25,21 +25,23 @@ foreach bterm [$block getBTerms] {
   set name [string map {[ _ ] {}} $port]
   set buffer [odb::dbInst_create $block $port_master "port_buffer_$name"]
   set inner [odb::dbNet_create $block "port_${name}_inner"]
-  if {[$bterm getIoType] eq "INPUT"} {
-    foreach iterm [$net getITerms] {
-      set load [$iterm getInst]
-      set kept [$load isDoNotTouch]
-      $load setDoNotTouch 0
-      $iterm disconnect
-      $iterm connect $inner
-      $load setDoNotTouch $kept
-    }
-  } else {
-    $bterm disconnect
-    $bterm connect $inner
+  # The port keeps its net, whose name a netlist ties to the port, and the
+  # cells move to the inner net.
+  foreach iterm [$net getITerms] {
+    set cell [$iterm getInst]
+    set kept [$cell isDoNotTouch]
+    $cell setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $inner
+    $cell setDoNotTouch $kept
   }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $inner
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$port_master getWidth])}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$port_master getHeight])}]
