@@ -12,10 +12,12 @@ ECO_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open
 
 eco-src: $(ECO_DESIGN)
 
+# Each shell writes a file of its own, since the checks of several releases
+# read this stamp side by side in make signoff.
 $(ECO_DIR)/src.sha256: FORCE
 	@mkdir -p $(@D)
-	@sha256sum rtl/* tb/* design.json $(ECO_PATCHES) > $@.new
-	$(update_stamp)
+	@sha256sum rtl/* tb/* design.json $(ECO_PATCHES) > $@.$$$$.new && \
+	    if cmp -s $@.$$$$.new $@; then rm -f $@.$$$$.new; else mv -f $@.$$$$.new $@; fi
 
 # A hunk that does not apply stops the build.
 $(ECO_DESIGN): $(ECO_DIR)/src.sha256

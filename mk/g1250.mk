@@ -25,10 +25,12 @@ G1250_BENCH_MACROS = $(SIM_MACRO_DIR)/fakeram_256x64.v $(SIM_MACRO_DIR)/fakeram_
 
 g1250-src: $(G1250_DESIGN)
 
+# Each shell writes a file of its own, since the checks of several releases
+# read this stamp side by side in make signoff.
 $(G1250_DIR)/src.sha256: $(G1250_BASE_DESIGN) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(METAL_SRC)/rtl/* $(METAL_SRC)/tb/* $(METAL_SRC)/model/*.py $(METAL_DESIGN) $(G1250_PATCHES) > $@.new
-	$(update_stamp)
+	@sha256sum $(METAL_SRC)/rtl/* $(METAL_SRC)/tb/* $(METAL_SRC)/model/*.py $(METAL_DESIGN) $(G1250_PATCHES) > $@.$$$$.new && \
+	    if cmp -s $@.$$$$.new $@; then rm -f $@.$$$$.new; else mv -f $@.$$$$.new $@; fi
 
 # A hunk that does not apply stops the build.
 $(G1250_DESIGN): $(G1250_DIR)/src.sha256

@@ -16,10 +16,12 @@ METAL_TB_FILES = $(METAL_SRC)/tb/rha_tb.sv
 
 metal-src: $(METAL_DESIGN)
 
+# Each shell writes a file of its own, since the checks of several releases
+# read this stamp side by side in make signoff.
 $(METAL_DIR)/src.sha256: $(ECO_DESIGN) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_SRC)/rtl/* $(ECO_SRC)/tb/* $(ECO_DESIGN) model/*.py $(METAL_PATCHES) > $@.new
-	$(update_stamp)
+	@sha256sum $(ECO_SRC)/rtl/* $(ECO_SRC)/tb/* $(ECO_DESIGN) model/*.py $(METAL_PATCHES) > $@.$$$$.new && \
+	    if cmp -s $@.$$$$.new $@; then rm -f $@.$$$$.new; else mv -f $@.$$$$.new $@; fi
 
 # A hunk that does not apply stops the build.
 $(METAL_DESIGN): $(METAL_DIR)/src.sha256
