@@ -14,7 +14,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: ci test-model lint-rtl lint-rtl-bad signoff-ci eco-ci signoff-early equiv-ci model signoff clean
 
 # LANDING CHECKS
-ci: test-model lint-rtl lint-rtl-bad signoff-ci synth flow-placed equiv-ci signoff-early flow-check flow-check-bad flow-placed-bad checks-bad-ci check-xcheck check-latency unit-benches unit-blocks mutant-survivors bench-bad eco-ci spare-check-bad metal-ci g1250-ci
+ci: test-model lint-rtl lint-rtl-bad signoff-ci synth flow-placed equiv-ci signoff-early flow-check flow-check-bad flow-placed-bad checks-bad-ci check-xcheck check-latency unit-benches unit-blocks mutant-survivors bench-bad spare-check-bad metal-ci g1250-ci chains-ci
 	@echo "ci: every landing check passed"
 
 test-model:
@@ -61,19 +61,22 @@ signoff-early: flow-placed
 # Every result is rebuilt from the committed files: synthesis, the release 1.0
 # layout to GDS with its ECO stage and the hand-off views, the release 1.1
 # functional ECO on that database, the release 1.2 spare cells on the 1.1
-# database, the release 1.3 metal-only fix on the 1.2 database and the release
-# 2.0 layout of the 1.25 GHz grade, each with its own views. The project's
-# checks and their planted faults run on all five layouts. The sign-off runs
-# go two at a time with a fixed job count each, which keeps the peak memory
-# near that of two runs, and the grade's last, alone at twice the count. The
-# hand-off SDC checks and the size tables compare with the sign-off runs'
-# figures, so they come after them. Only the lines that start sub-makes carry
-# $(MAKE), so that make -n signoff runs no sign-off.
+# database, the release 1.3 metal-only fix on the 1.2 database, the release
+# 2.0 layout of the 1.25 GHz grade and the release 2.1 layout with balanced
+# chains, each with its own views. The project's checks and their planted
+# faults run on all six layouts in four groups side by side. Releases that
+# share a synthesis folder (1.0 and 1.3, 1.1 and 1.2) share a group, and each
+# group runs its checks one after another. The sign-off runs go two at a time
+# with a fixed job count each, which keeps the peak memory near that of two
+# runs. The hand-off SDC checks and the size tables compare with the sign-off
+# runs' figures, so they come after them. Only the lines that start sub-makes
+# carry $(MAKE), so that make -n signoff runs no sign-off.
 CONFIG_ECO   := signoff/rha_eco.toml
 CONFIG_SPARE := signoff/rha_spare.toml
 CONFIG_METAL := signoff/rha_metal.toml
 SO_JOBS      ?= 6
 SO_STATUS    := $(SO_BUILD)/status
+CHECK_GROUPS ?= 4
 
 # $(call signoff_pair,NAME,CONFIG,NAME,CONFIG) runs two sign-offs side by side.
 define signoff_pair
@@ -85,25 +88,50 @@ status=0; \
     [ $$status -eq 0 ] || echo signoff >> $(SO_STATUS)/failed
 endef
 
-# $(call signoff_one,NAME,CONFIG) runs one sign-off at twice the job count.
-define signoff_one
-$(SIGNOFF) run $(2) --out $(SO_BUILD)/$(1) -j $$(($(SO_JOBS) * 2)) $(SIGNOFF_FLAGS) > $(SO_BUILD)/$(1).log 2>&1 \
-    || echo signoff >> $(SO_STATUS)/failed; tail -n 45 $(SO_BUILD)/$(1).log
-endef
+.PHONY: signoff-checks signoff-checks-after signoff-checks-1v0-1v3 signoff-checks-1v1-1v2 signoff-checks-2v0 signoff-checks-2v1 \
+        signoff-after-1v0-1v3 signoff-after-1v1-1v2 signoff-after-2v0 signoff-after-2v1
 
 signoff: synth flow-final flow-handoff eco-layout-all eco-handoff spare-layout-all spare-handoff metal-synth metal-layout-all metal-handoff \
-         g1250-handoff g1250-paths
+         g1250-handoff g1250-paths chains-handoff chains-paths
 	@rm -rf $(SO_STATUS) && mkdir -p $(SO_STATUS)
-	$(MAKE) -k checks checks-bad flow-route-bad eco-checks eco-checks-bad-all spare-checks spare-checks-bad-all \
-	    metal-checks metal-checks-bad-all metal-bench-released metal-bench-netlist g1250-checks g1250-checks-bad-all \
-	    || { mkdir -p $(SO_STATUS); echo checks > $(SO_STATUS)/failed; }
+	$(MAKE) -k signoff-checks || { mkdir -p $(SO_STATUS); echo checks > $(SO_STATUS)/failed; }
 	$(call signoff_pair,rha,$(CONFIG_SO),rha_eco,$(CONFIG_ECO))
 	$(call signoff_pair,rha_spare,$(CONFIG_SPARE),rha_metal,$(CONFIG_METAL))
-	$(call signoff_one,rha_1250,$(CONFIG_1250))
-	$(MAKE) -k checks-after eco-checks-after spare-checks-after metal-checks-after g1250-checks-after \
-	    || { mkdir -p $(SO_STATUS); echo checks-after >> $(SO_STATUS)/failed; }
+	$(call signoff_pair,rha_1250,$(CONFIG_1250),rha_1250_chains,$(CONFIG_CHAINS))
+	$(MAKE) -k signoff-checks-after || { mkdir -p $(SO_STATUS); echo checks-after >> $(SO_STATUS)/failed; }
 	@if [ -f $(SO_STATUS)/failed ]; then echo "make signoff: failed in $$(tr '\n' ' ' < $(SO_STATUS)/failed)"; exit 1; fi
-	@echo "make signoff: the five configurations signed off and every project check passed"
+	@echo "make signoff: the six configurations signed off and every project check passed"
+
+# The simulation models that several groups read are made first.
+signoff-checks: $(SIM_ICG_MODELS) $(SIM_MACRO_DIR)/fakeram_256x64.v $(SIM_MACRO_DIR)/fakeram_256x128.v
+	$(MAKE) -k -j $(CHECK_GROUPS) signoff-checks-1v0-1v3 signoff-checks-1v1-1v2 signoff-checks-2v0 signoff-checks-2v1
+
+signoff-checks-1v0-1v3:
+	$(MAKE) -j1 -k checks checks-bad flow-route-bad metal-checks metal-checks-bad-all metal-bench-released metal-bench-netlist
+
+signoff-checks-1v1-1v2:
+	$(MAKE) -j1 -k eco-checks eco-checks-bad-all spare-checks spare-checks-bad-all
+
+signoff-checks-2v0:
+	$(MAKE) -j1 -k g1250-checks g1250-checks-bad-all
+
+signoff-checks-2v1:
+	$(MAKE) -j1 -k chains-checks chains-checks-bad-all
+
+signoff-checks-after:
+	$(MAKE) -k -j $(CHECK_GROUPS) signoff-after-1v0-1v3 signoff-after-1v1-1v2 signoff-after-2v0 signoff-after-2v1
+
+signoff-after-1v0-1v3:
+	$(MAKE) -j1 -k checks-after metal-checks-after
+
+signoff-after-1v1-1v2:
+	$(MAKE) -j1 -k eco-checks-after spare-checks-after
+
+signoff-after-2v0:
+	$(MAKE) -j1 -k g1250-checks-after
+
+signoff-after-2v1:
+	$(MAKE) -j1 -k chains-checks-after
 
 # PROTOCOL MODELS (outside CI)
 model:
