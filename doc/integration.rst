@@ -11,7 +11,8 @@ The ports, records and registers are specified in Mannheim-RHA interface, and
 the design behind them in Mannheim-RHA specification.
 
 These notes cover two grades. Release 2.0 is the 1.25 GHz grade, described
-in its own section below (run 022). For the base grade this is release 1.3:
+in its own section below (run 022), and release 2.1 is that grade with its
+scan chains balanced across the clock trees, in the section after it. For the base grade this is release 1.3:
 release 1.2 with the correlation queue's occupancy in
 every status record, made in the metal layers only from release 1.2's spare
 cells. Its figures come from run 018, the ``make signoff`` from a clean clone
@@ -105,6 +106,79 @@ Lane  Pointer  Delay SS    Delay FF    Spread SS    Spread FF
 The spare islands are release 1.2's, with the same cells, placed with the
 design (Mannheim-RHA specification, 1.25 GHz grade), so the grade takes
 metal-only fixes as release 1.3 did. None of them is in use.
+
+Balanced scan chains (release 2.1)
+----------------------------------
+
+Release 2.1 is the 1.25 GHz grade with its twelve scan chains balanced
+across the clock trees, which cuts the tester's load time per pattern by
+30%. Its function, netlist, pins, pin order, outline, LEF abstract, power
+feed points and spare islands are release 2.0's, and it drops into the same
+place. It has the sign-off configuration ``signoff/rha_1250_chains.toml`` and
+hand-off views under ``build/handoff_1250_chains/``. Figures are from run
+026, the first whole sign-off of the layout.
+
+=====  ==============  ===============================  ======================================  ==========
+Chain  Pins            Release 2.0                      Release 2.1                             Output 2.1
+=====  ==============  ===============================  ======================================  ==========
+0-7    ``scan_in`` /   clk_core, 931 flops, complement  clk_core, rxclkN, clk_core; 1,186      true
+       ``scan_out``                                     flops; lane N = chain / 2
+       [0] to [7]
+8-11   [8] to [11]     rxclkN, 1,695 flops, complement  rxclkN, 1,185 flops                     complement
+=====  ==============  ===============================  ======================================  ==========
+
+A full load takes 11.86 us at 100 MHz, where release 2.0's took 16.95 us.
+Core chain C carries 255 flops of lane C / 2 between two lock-up latches,
+``scan_lockup_C_0`` (clocked by clk_core's tree, into the lane segment) and
+``scan_lockup_C_1`` (clocked by the lane's tree, out of it). Each is a
+DLLx1, open while its clock is low, beside its launching flop. A latch adds
+no shift cycle. The chain order, the cells on each chain and the output
+polarity are in ``build/g1250_chains/checks/scan/`` after ``make
+chains-checks``, and the flow's own list is
+``build/g1250_chains/flow/reports/asap7/rha/base/scan_chains.rpt`` and
+``scan_links.rpt``.
+
+What the chip's test program changes:
+
+- the pattern set, generated again for the new chain order and lengths,
+- the unload compare of chains 0 to 7, whose output is now the shifted bit
+  itself and no longer its complement,
+- the shift count per load, 1,186 in place of 1,695.
+
+The pins, ``scan_en``, ``test_mode``, ``scan_clk`` at 10 ns and the shift
+mode's port budgets are as before. The links between trees need each phase
+of ``scan_clk`` to be longer than the skew between two trees and the latch's
+delay, under 1 ns, and the shift constraints time a 50% duty cycle.
+
+=================================  =========================  =========================
+Item                               Release 2.0                Release 2.1
+=================================  =========================  =========================
+worst setup at SS                  +53.9 ps (func)            +68.3 ps (func, ``res_ready``)
+worst hold at FF                   +3.0 ps (both modes)       +1.5 ps (both modes, SRAM address)
+scan load at 100 MHz               16.95 us                   11.86 us
+SLVT share                         5.69%                      9.09%
+placed cells                       38,709 and 554 spares      39,172 and 554 spares
+power on the workload at TT        80.5 mW                    81.0 mW
+static drop, worst rail            0.87% (6.06 mV)            0.87% (6.06 mV)
+=================================  =========================  =========================
+
+Every signal port except the clocks, the lane inputs and ``scan_en`` now
+has a buffer of its own beside it (161 ports), so the port timing of the
+hand-off views includes one BUFx2 at each. Clock insertion of release 2.1
+(``make chains-checks``, late arrivals with the derates, ps):
+
+=============  ======  ========  ========  ========  ========
+Clock          Mode    Corner    Max       Mean      Skew
+=============  ======  ========  ========  ========  ========
+``clk_core``   func    SS        279.4     251.0     65.9
+``clk_core``   func    FF        186.4     168.6     45.0
+``rxclk0``     func    SS        149.1     137.2     30.3
+``rxclk1``     func    SS        140.4     133.3     15.4
+``rxclk2``     func    SS        144.3     135.3     28.0
+``rxclk3``     func    SS        145.9     136.2     20.1
+``scan_clk``   shift   SS        288.8     261.4     65.9
+``scan_clk``   shift   FF        191.5     171.4     45.7
+=============  ======  ========  ========  ========  ========
 
 Changes in release 1.3
 ----------------------
@@ -850,3 +924,10 @@ Known weaknesses
 - The release 1.3 fix takes 150 to 270 ps of the setup slack at the status
   bits' endpoints. The least left is +138.5 ps at SS, above the block's
   worst of +109.7 ps.
+- Release 2.1's hold at FF is +1.5 ps, on the paths into the banks' SRAMs,
+  where sign-off reads 3.7 ps less than the flow's 5 ps margin. Its
+  placement estimate was 7.5% of the period short before the tree's repair
+  (run 025), and its SLVT share rose to 9.09%.
+- The zero-delay scan flush does not see a missing lock-up latch, since the
+  chain still shifts without one; the floorplan checker's chain rules catch
+  it, and sign-off's hold in shift mode times every link.

@@ -23,7 +23,21 @@ Run  Date        Stage reached      WNS       TNS    Hold WNS  Overflow  DRC    
 014  2026-12-26  ECO, sign-off      +109.7    0      +3.3      0         0      7,842        1.2 spares, SIGNOFF PASS
 015  2026-12-26  GDS, sign-off      +109.7    0      +3.3      0         0      7,842        clean clone, 1.0, 1.1, 1.2
 016  2026-12-26  release            +109.7    0      +3.3      0         0      7,842        1.2 --release, PASS
+017  2026-12-26  metal ECO          +109.7    0      +3.3      n/a       0      7,842        1.3 fix, SIGNOFF PASS
+018  2026-12-26  GDS, sign-off      +109.7    0      +3.3      0         0      7,842        clean clone, 1.0 to 1.3
+019  2026-12-26  release            +109.7    0      +3.3      0         0      7,842        1.3 --release, PASS
+020  2026-12-26  legal placement    +11.7     0      n/a       n/a       n/a    7,611        2.0 grade, ideal clocks
+021  2026-12-26  GDS, sign-off      +53.9     0      +3.0      26        0      7,937        2.0, second sign-off PASS
+022  2026-12-26  GDS, sign-off      +53.9     0      +3.0      26        0      7,937        clean clone, 1.0 to 2.0
+023  2026-12-26  release            +53.9     0      +3.0      26        0      7,937        2.0 --release, PASS
+024  2026-12-26  analysis           n/a       n/a    n/a       n/a       n/a    n/a          extraction gap, 2.0 layout
+025  2026-12-26  global route       +64.9     0      +2.1      0         n/a    n/a          2.1, placed -60.3
+026  2026-12-26  GDS, sign-off      +68.3     0      +1.5      0         0      7,990        2.1, 29 passed, no record row
 ===  ==========  =================  ========  =====  ========  ========  =====  ===========  ===========================
+
+Overflow counts gcell edges over capacity as each run's record gives it.
+For runs 021 to 023 it is the router's own pass, after which the stage's
+repairs and incremental routes ended with 15. For run 025 both are 0.
 
 - 001: first synthesis and the buffer depth.
 - 002: first floorplan, placement and a stock clock tree.
@@ -56,3 +70,9 @@ Run  Date        Stage reached      WNS       TNS    Hold WNS  Overflow  DRC    
 - 022: make signoff from a clean clone signs off releases 1.0 to 1.3 and the
   1.25 GHz grade, recorded.
 - 023: the release run of 2.0 on run 022's build.
+- 024: the extraction gap on the core trunk, measured on release 2.0's
+  layout, its cause and the margin that release 2.1 keeps.
+- 025: release 2.1 judged at placement and global route, twelve layouts and
+  the global-route fix.
+- 026: release 2.1's layout and its first whole sign-offs, the port buffers
+  that they asked for, and the project's checks.
