@@ -118,14 +118,12 @@ place. It has the sign-off configuration ``signoff/rha_1250_chains.toml`` and
 hand-off views under ``build/handoff_1250_chains/``. Figures are from run
 026, the first whole sign-off of the layout.
 
-=====  ==============  ===============================  ======================================  ==========
-Chain  Pins            Release 2.0                      Release 2.1                             Output 2.1
-=====  ==============  ===============================  ======================================  ==========
-0-7    ``scan_in`` /   clk_core, 931 flops, complement  clk_core, rxclkN, clk_core; 1,186      true
-       ``scan_out``                                     flops; lane N = chain / 2
-       [0] to [7]
-8-11   [8] to [11]     rxclkN, 1,695 flops, complement  rxclkN, 1,185 flops                     complement
-=====  ==============  ===============================  ======================================  ==========
+=======  =======================================  ===============================  =======================================================  ==========
+Chain    Pins                                     Release 2.0                      Release 2.1                                              Output 2.1
+=======  =======================================  ===============================  =======================================================  ==========
+0 to 7   ``scan_in[0..7]``, ``scan_out[0..7]``    clk_core, 931 flops, complement  clk_core, rxclkN, clk_core (N = chain / 2); 1,186 flops  true
+8 to 11  ``scan_in[8..11]``, ``scan_out[8..11]``  rxclkN, 1,695 flops, complement  rxclkN, 1,185 flops                                      complement
+=======  =======================================  ===============================  =======================================================  ==========
 
 A full load takes 11.86 us at 100 MHz, where release 2.0's took 16.95 us.
 Core chain C carries 255 flops of lane C / 2 between two lock-up latches,

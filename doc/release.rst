@@ -1,6 +1,59 @@
 Mannheim-RHA releases
 =====================
 
+Release 2.1
+-----------
+
+Release 2.1 is the ``rha`` block's 1.25 GHz grade with balanced scan chains
+at commit b4e88af: release 2.0's synthesized netlist, laid out again with
+its twelve chains balanced across the clock trees, so that a scan load takes
+11.86 us at 100 MHz in place of 16.95 us (Mannheim-RHA specification,
+Balanced scan chains). The function, the RTL and the synthesized netlist are
+release 2.0's, and so are the die, the core box, the macro places, the pins
+and their order, the LEF abstract (equal to release 1.3's), the power feed
+points, the spare islands and the locked limits. It is a new tape-out with
+every mask. The test program takes a new pattern set, the new chain lengths
+and the new output polarity of chains 0 to 7 (Mannheim-RHA integration
+notes, Balanced scan chains).
+
+``make signoff`` in a clean clone of that commit, with an empty ``build/`` and
+an empty HOME, rebuilt releases 1.0 to 2.0, whose DEFs are byte-identical to
+those of runs 009, 011, 014, 017 and 022, built release 2.1 in folders of its
+own, signed off all six configurations and ran the project's checks on the
+six layouts (run 027)::
+
+    make signoff exit 0 wall 8529 s start 2026-12-26T22:09:16Z end 2026-12-27T00:31:25Z
+    SIGNOFF PASS rha: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS rha_eco: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS rha_spare: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS rha_metal: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS rha_1250: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS rha_1250_chains: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+``signoff run signoff/rha_1250_chains.toml --release`` on the same build gave
+(run 028)::
+
+    signoff --release exit 0 wall 1101 s start 2026-12-27T00:21:42Z end 2026-12-27T00:40:03Z
+    SIGNOFF PASS rha_1250_chains: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Setup is +68.3 ps at func SS and hold +1.5 ps at FF in both modes, with
+9.09% SLVT. The links between trees have at least +4,976 ps of hold in shift
+mode at FF. Throughput is 624 records/us against the goal of 624, power on
+the workload 81.0 mW and the static drop 0.87%. Global routing ends with no
+overflow. The project's checks pass on the layout, among them the chain
+bounds on the placed and final layouts with their planted faults, the shift
+flush of every chain through its lock-up latches, clock skew and insertion,
+the Gray buses, the SLVT share, the latency, the timing models, the LEF
+against release 1.3's, the spares and the floorplan against release 1.0's.
+
+Nothing is open in ``signoff/pending``. The placement estimate missed the
+5% bar that release 2.0 was judged by (-60.3 ps) and the layout was judged
+at global route instead (run 025). Known weaknesses are listed in the
+README: hold of +1.5 ps on the SRAM inputs, where sign-off reads 3.7 ps below
+the flow, the placement estimate and the SLVT share that the SRAM-row band
+costs, the extraction gap that the last ECO round keeps a measured margin
+for, and the scan flush that cannot see a missing latch.
+
 Release 2.0
 -----------
 

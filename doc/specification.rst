@@ -1841,14 +1841,12 @@ its inverting output and the latches and repair buffers do not invert, so a
 chain of an even number of flops gives the shifted bit at ``scan_out`` and an
 odd number its complement.
 
-=====  =============  ====================  ====================  ==============  ==============
-Chain  Pins           Release 2.0           Release 2.1           Output, 2.1     Load, 2.1
-=====  =============  ====================  ====================  ==============  ==============
-0-7    scan_in/out    clk_core, 931 flops   clk_core, rxclkN,     true            11.86 us
-       [0] to [7]                           clk_core; 1,186 flops
-8-11   scan_in/out    rxclkN, 1,695 flops   rxclkN, 1,185 flops   complement      11.85 us
-       [8] to [11]
-=====  =============  ====================  ====================  ==============  ==============
+=======  =====================================  ===================  =======================================  ===========  =========
+Chain    Pins                                   Release 2.0          Release 2.1                              Output, 2.1  Load, 2.1
+=======  =====================================  ===================  =======================================  ===========  =========
+0 to 7   ``scan_in``, ``scan_out`` [0] to [7]   clk_core, 931 flops  clk_core, rxclkN, clk_core; 1,186 flops  true         11.86 us
+8 to 11  ``scan_in``, ``scan_out`` [8] to [11]  rxclkN, 1,695 flops  rxclkN, 1,185 flops                      complement   11.85 us
+=======  =====================================  ===================  =======================================  ===========  =========
 
 Chains 2N and 2N + 1 carry 255 flops of lane N each. A load of the longest
 chain takes 11.86 us at 100 MHz in place of 16.95 us. The tester keeps its

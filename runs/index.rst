@@ -33,6 +33,8 @@ Run  Date        Stage reached      WNS       TNS    Hold WNS  Overflow  DRC    
 024  2026-12-26  analysis           n/a       n/a    n/a       n/a       n/a    n/a          extraction gap, 2.0 layout
 025  2026-12-26  global route       +64.9     0      +2.1      0         n/a    n/a          2.1, placed -60.3
 026  2026-12-26  GDS, sign-off      +68.3     0      +1.5      0         0      7,990        2.1, 29 passed, no record row
+027  2026-12-26  GDS, sign-off      +68.3     0      +1.5      0         0      7,990        clean clone, 1.0 to 2.1
+028  2026-12-27  release            +68.3     0      +1.5      0         0      7,990        2.1 --release, PASS
 ===  ==========  =================  ========  =====  ========  ========  =====  ===========  ===========================
 
 Overflow counts gcell edges over capacity as each run's record gives it.
@@ -76,3 +78,6 @@ repairs and incremental routes ended with 15. For run 025 both are 0.
   the global-route fix.
 - 026: release 2.1's layout and its first whole sign-offs, the port buffers
   that they asked for, and the project's checks.
+- 027: make signoff from a clean clone signs off releases 1.0 to 2.1, six
+  configurations, with the checks in four groups side by side, recorded.
+- 028: the release run of 2.1 on run 027's build.

@@ -29,6 +29,21 @@ rha_1250,setup_slack_ns,0.053873
 rha_1250,synth_cells,34681
 rha_1250,timed_endpoints,60526
 rha_1250,wire_length_um,320273
+rha_1250_chains,bench_fail_latency_core_cycles,15
+rha_1250_chains,bench_records_per_us,624
+rha_1250_chains,cell_area_um2,7989.65
+rha_1250_chains,core_area_um2,23072.3
+rha_1250_chains,die_area_um2,28934
+rha_1250_chains,excepted_endpoints,488
+rha_1250_chains,exceptions,18
+rha_1250_chains,hold_slack_ns,0.001524
+rha_1250_chains,max_delays_ns,0.5
+rha_1250_chains,period_ns,0.8
+rha_1250_chains,power_mw,81.0316
+rha_1250_chains,setup_slack_ns,0.06833
+rha_1250_chains,synth_cells,34681
+rha_1250_chains,timed_endpoints,60712
+rha_1250_chains,wire_length_um,348540
 rha_eco,bench_fail_latency_core_cycles,15
 rha_eco,bench_records_per_us,531
 rha_eco,cell_area_um2,7776.83
