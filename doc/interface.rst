@@ -161,9 +161,9 @@ Result records
 
 A record is transferred on a rising edge of clk_core with ``res_valid`` and
 ``res_ready`` high. While ``res_valid`` is high and ``res_ready`` low,
-``res_data`` holds. ``res_valid`` is low from the third rising edge of
-clk_core after ``core_rst_n`` falls (the fourth when the fall meets the
-synchronizer's setup window) until records pass again.
+``res_valid`` and ``res_data`` hold. ``res_valid`` is low from the third
+rising edge of clk_core after ``core_rst_n`` falls (the fourth when the fall
+meets the synchronizer's setup window) until records pass again.
 
 Correlation record:
 
@@ -247,9 +247,11 @@ lane reset in the middle of traffic    lock is lost; no record made with words f
                                        before and after the reset passes; records pass
                                        again after a marker group gives provisional
                                        lock and the next one confirms it
-last lane's recovered clock stopped    lock is lost and counted once; no record made
-for two or more words, no lane reset   with words from before and after the stop passes;
-                                       records pass again after a marker group gives
+last lane's recovered clock stopped    lock is lost and counted once, and can be
+for two or more words, no lane reset   counted again when the lane's last word before
+                                       the stop is a marker; no record made with words
+                                       from before and after the stop passes; records
+                                       pass again after a marker group gives
                                        provisional lock and the next one confirms it
 =====================================  ==================================================
 
@@ -291,8 +293,8 @@ Resets
 Reset              Clears                                         Minimum length
 =================  =============================================  ===============
 ``laneN_rst_n``    lane N's buffer on both clocks, its output     8 ns
-                   register and skid slice, its credits and its
-                   overflow events, and lock
+                   register and skid slice, its credits, its
+                   overflow events not yet counted, and lock
 ``core_rst_n``     the core pipeline, the counters, the status    8 ns
                    counters, the queue and the write side of
                    every lane buffer
@@ -306,7 +308,10 @@ synchronous to their clock.
 - While lane N's rxclk side is in reset its words are dropped. Its
   registers are in reset up to and including the third rising edge of rxclkN
   after ``laneN_rst_n`` rises (the fourth when the rise meets the
-  synchronizer's recovery window), and run from the next.
+  synchronizer's recovery window), and run from the next. The first word
+  kept after ``laneN_rst_n`` or ``core_rst_n`` rises is the one sampled at
+  the third edge (the fourth when the rise meets the recovery window), which
+  the buffer writes at the next.
 - A lane reset asserted while rxclkN is stopped is held, and clears the rxclk
   side when the clock runs again.
 - The core side of lane N stays in reset until it sees, through a
@@ -328,8 +333,9 @@ overflow or a slot that breaks lock.
 ==================================  ===========================================
 Case                                Outcome
 ==================================  ===========================================
-words sent while a recovered clock  lost, not delayed
-is stopped
+words sent while a recovered clock  lost, not delayed; the last word before the
+is stopped                          stop reaches the buffer at the first edge
+                                    after it
 records from 64 words before to 16  may pass or be lost. A record that passes
 words after a disruption            is never misassembled
 records after lock returns          exact again once two marker groups have

@@ -104,8 +104,9 @@ core cycles, and the lockstep read falls in cycle 2, as the table gives. The
 check fails on a copy of the RTL with four more register stages in front of
 the result port, where it measures 15.
 
-From the pins the same captures take 14.7 to 14.8 core cycles (the bench's
-figure of 15 whole cycles). The pin side adds one rxclk period to write the
+From the rxclkN edge that samples the record's last word at the pins, the
+same captures take 14.7 to 14.8 core cycles (the bench's figure of 15 whole
+cycles). The pin side adds one rxclk period to write the
 buffer entry, up to one core cycle to the next clk_core edge and two edges for
 the pointer synchronizer and the read. The bench stops at the edge that raises
 ``res_valid``, one edge before the monitor does.
@@ -301,7 +302,8 @@ both stops pass.
 - A loss counts in the lock-loss counter only when it ends provisional or
   confirmed lock. A lane reset during the search adds nothing.
 - The words that a link sends while a recovered clock is stopped are lost,
-  not delayed.
+  not delayed. The last word before the stop reaches the buffer at the first
+  edge after it.
 
 Marker spacing
 ~~~~~~~~~~~~~~
@@ -821,6 +823,10 @@ Reset              While it is asserted                   After it ends
                    logic is cleared and ``res_valid`` is  and ``res_ready`` has no effect
                    low                                    until a record is ready
 =================  =====================================  ===================================
+
+The first word that lane N keeps after either reset rises is the one sampled
+at the third rxclkN edge (the fourth when the rise meets the recovery window),
+which the buffer writes at the next.
 
 No port takes a transfer while the logic behind it is in reset.
 
@@ -1511,15 +1517,16 @@ Latency
 
 The cycle counts of Pipeline and latency are unchanged.
 
-=================================================  ==================  ==================  =====
-Figure                                             Base grade          1.25 GHz grade      Holds
-=================================================  ==================  ==================  =====
-lane buffer read to the record at the port         11 cycles, 10.4 ns  11 cycles, 8.8 ns   yes
-limit                                              14 cycles, 13.2 ns  14 cycles, 11.2 ns
-pins to the edge that raises ``res_valid``         13.2 to 14.1 ns     11.2 to 12.0 ns     yes
-=================================================  ==================  ==================  =====
+==========================================================  ==================  ==================  =====
+Figure                                                      Base grade          1.25 GHz grade      Holds
+==========================================================  ==================  ==================  =====
+lane buffer read to the record at the port                  11 cycles, 10.4 ns  11 cycles, 8.8 ns   yes
+limit                                                       14 cycles, 13.2 ns  14 cycles, 11.2 ns
+sampling rxclkN edge to the edge that raises ``res_valid``  13.2 to 14.1 ns     11.2 to 12.0 ns     yes
+==========================================================  ==================  ==================  =====
 
-From the pins the count adds one rxclk period (two core cycles), up to one
+The sampling edge is the rxclkN edge that samples the record's last word at
+the pins. From it the count adds one rxclk period (two core cycles), up to one
 core cycle to the next clk_core edge and two edges for the pointer
 synchronizer and the read, so it lies between 14 and 15 core cycles at both
 grades.

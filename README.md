@@ -90,7 +90,7 @@ runs are in `runs/`.
 | clk_core setup, both modes | 0.941 ns (2.0: 0.800 ns) with 28 ps uncertainty | +109.7 ps worst (func SS; 1.2: +109.7, 1.1: +109.9, 1.0: +117.7), +248.0 ps (shift SS) | 018 | +53.9 ps worst (func SS), +217.3 ps (shift SS); the bank loop +48.1 ps in the flow's timer | 021 | +68.3 ps worst (func SS, `res_ready` to `out_valid`), +138.4 ps (shift SS); the bank loop +96.4 ps in the flow's timer | 026 |
 | hold, both modes | 10 ps uncertainty | +3.3 ps worst (FF, both modes), bank 5's SRAM write data, unchanged since 1.0 | 018 | +3.0 ps worst (FF, both modes) | 021 | +1.5 ps worst (FF, both modes), bank 6's SRAM address; the links between trees +4,976 ps at least (shift FF) | 026 |
 | throughput | 531 M records/s (2.0: 624) | 531 records/us (test=workload at +300 ppm) | 018 | 624 records/us against 624 (test=workload at +300 ppm) | 021 | as 2.0 | 026 |
-| fail-capture latency | at most 14 core cycles from the core-side read of the aligned lanes | 11 core cycles (`make check-latency`, test=rows); 15 from the pins | 018 | 11 core cycles (8.8 ns); 15 from the pins | 021 | as 2.0 | 026 |
+| fail-capture latency | at most 14 core cycles from the core-side read of the aligned lanes | 11 core cycles (`make check-latency`, test=rows); 15 from the rxclkN edge that samples the record's last word at the pins | 018 | 11 core cycles (8.8 ns); 15 from the same edge | 021 | as 2.0 | 026 |
 | loss of lock on a stopped recovered clock | promptly, with no false loss at +/-300 ppm, 8 words of skew | end of the 3rd empty cycle (derived in the specification, Alignment and lock); test=pause passes (fails on 1.0); 22 released runs at +/-300 ppm with 8 words of skew pass | 018 | test=pause passes on the grade's cases (`tests/cases_1250`) | 021 | as 2.0 | 026 |
 | clock skew, every domain | 80 ps | 65.4 ps worst (clk_core and scan_clk, SS) | 018 | 64.0 ps worst (clk_core and scan_clk, SS) | 021 | 65.9 ps worst (clk_core and scan_clk, SS) | 026 |
 | insertion delay, every clock | at most 350 ps | 293.7 ps worst (scan_clk, shift, SS) | 018 | 293.8 ps worst (scan_clk, shift, SS) | 021 | 288.8 ps worst (scan_clk, shift, SS) | 026 |
