@@ -71,6 +71,7 @@ EQUIV_LIBRARIES = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA 
 EQUIV_LIBRARY_LIST = [$(subst $(space),$(comma) ,$(strip $(foreach lib,$(EQUIV_LIBRARIES),'$(realpath $(lib))')))]
 SCAN_OUTPUTS := scan_out
 PLACED_NETLIST ?=
+EQUIV_PLACED_DIR ?= $(SYNTH_DIR)/equiv-placed
 
 $(SYNTH_DIR)/reference.sha256: FORCE
 	@mkdir -p $(@D)
@@ -107,8 +108,8 @@ equiv-synth: $(SYNTH_NETLIST) $(EQUIV_REFERENCE)
 equiv-placed: $(EQUIV_REFERENCE) $(SYNTH_NETLIST)
 	@test -n "$(PLACED_NETLIST)" && test -f "$(PLACED_NETLIST)" \
 	    || { echo "equiv-placed: set PLACED_NETLIST to the netlist written by the layout flow"; exit 1; }
-	$(call equiv_inputs,$(SYNTH_DIR)/equiv-placed,$(PLACED_NETLIST))
-	$(call equiv_run,$(SYNTH_DIR)/equiv-placed)
+	$(call equiv_inputs,$(EQUIV_PLACED_DIR),$(PLACED_NETLIST))
+	$(call equiv_run,$(EQUIV_PLACED_DIR))
 
 # The same job on a copy of the netlist with res_data[0] and res_data[1] swapped must not
 # pass. The checker seldom finds a trace for a fault in this mode and then ends with no
