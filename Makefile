@@ -113,7 +113,7 @@ signoff-checks-1v1-1v2:
 	$(MAKE) -j1 -k eco-checks eco-checks-bad-all spare-checks spare-checks-bad-all
 
 signoff-checks-2v0:
-	$(MAKE) -j1 -k g1250-checks g1250-checks-bad-all
+	$(MAKE) -j1 -k g1250-checks g1250-checks-bad-all grade-equiv
 
 signoff-checks-2v1:
 	$(MAKE) -j1 -k chains-checks chains-checks-bad-all

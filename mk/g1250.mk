@@ -125,13 +125,16 @@ g1250-paths: $(G1250_PATHS_PLACED) $(G1250_PATHS_FINAL)
 	@cat $^
 
 # LANDING CHECKS
-# The grade's RTL is release 1.3's, so its mutants and coverage are those of
-# metal-ci, and CI runs the grade's lock, design description and bench, its
-# synthesis and placement, the floorplan against release 1.0's placed layout
-# with its planted fault, and sign-off's early checks on the placed layout.
+# The grade's RTL is release 1.3's logic, with one assertion's guard changed,
+# so its mutants and coverage are those of metal-ci. CI runs the grade's
+# lock, design description and bench, the lane bench of a reset that ends
+# before the recovered clock starts (which release 1.3's sources fail in
+# Verilator), its synthesis and placement, the floorplan against release
+# 1.0's placed layout with its planted fault, and sign-off's early checks on
+# the placed layout.
 .PHONY: g1250-ci
 
-g1250-ci: g1250-placed flow-placed
+g1250-ci: g1250-placed flow-placed lane-late-clock lane-late-clock-verilator lane-late-clock-released
 	$(SIGNOFF) run $(CONFIG_1250) --only lock,design,bench --out $(SO_BUILD)/ci_1250 -j 4
 	$(MAKE) --no-print-directory g1250-floorplan g1250-floorplan-bad \
 	    G1250_FLOORPLAN_DEF=$(G1250_FLOW)/placed.def G1250_FLOORPLAN_REF=$(FLOW_BUILD)/placed.def

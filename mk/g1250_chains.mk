@@ -69,3 +69,20 @@ $(CHAINS_PATHS_FINAL): $(CHAINS_RESULTS)/6_final.def flow/path_classes.tcl
 
 chains-paths: $(CHAINS_PATHS_PLACED) $(CHAINS_PATHS_FINAL)
 	@cat $^
+
+# EQUIVALENCE
+# The grade's synthesized netlist and the placed netlists of releases 2.0 and
+# 2.1 against the grade's RTL. They share the synthesis folder's reference, so
+# the three jobs run one after another, each in a folder of its own.
+GRADE_EQUIV_VARS = SYNTH_DIR=$(G1250_DIR)/synth RTL_FILES="$(G1250_RTL_FILES)" FUNC_SDC=$(G1250_SDC)
+
+.PHONY: grade-equiv
+
+grade-equiv: $(G1250_DESIGN) $(G1250_FLOW)/placed.def $(CHAINS_FLOW)/placed.def
+	$(MAKE) --no-print-directory $(abspath $(G1250_FLOW))/placed.v $(G1250_FLOW_VARS)
+	$(MAKE) --no-print-directory $(abspath $(CHAINS_FLOW))/placed.v $(CHAINS_FLOW_VARS)
+	$(MAKE) --no-print-directory equiv-synth $(GRADE_EQUIV_VARS)
+	$(MAKE) --no-print-directory equiv-placed $(GRADE_EQUIV_VARS) PLACED_NETLIST=$(abspath $(G1250_FLOW))/placed.v \
+	    EQUIV_PLACED_DIR=$(G1250_DIR)/equiv-placed
+	$(MAKE) --no-print-directory equiv-placed $(GRADE_EQUIV_VARS) PLACED_NETLIST=$(abspath $(CHAINS_FLOW))/placed.v \
+	    EQUIV_PLACED_DIR=$(CHAINS_DIR)/equiv-placed
