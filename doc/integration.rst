@@ -178,6 +178,16 @@ Clock          Mode    Corner    Max       Mean      Skew
 ``scan_clk``   shift   FF        191.5     171.4     45.7
 =============  ======  ========  ========  ========  ========
 
+Changes in release 2.1.1
+------------------------
+
+- RTL: the lane buffer's rxclkN-side assertion is disabled until the
+  synchronizer's running flag is high, so a run with the block's assertions
+  on from the rise of a reset no longer stops when a recovered clock starts
+  only after that reset (Mannheim-RHA specification, Assertion guards). The
+  RTL's logic is unchanged.
+- Netlists, layout, GDS, views and timing are release 2.1's.
+
 Changes in release 1.3
 ----------------------
 

@@ -1757,6 +1757,31 @@ the base periods the same generator writes ``tests/cases_1v3`` byte for byte.
 The project checks keep their limits. The hand-off SDC check allows 2% of
 the clk_core period, which is 16.0 ps in place of 18.8 ps.
 
+Assertion guards
+~~~~~~~~~~~~~~~~
+
+The grade's sources differ from release 1.3's in one assertion
+(``eco/g1250/rtl.patch``). The lane buffer's rxclkN-side check,
+``fill <= FULL_FILL``, is disabled while ``rx_running`` is not 1, where
+releases 1.0 to 1.3 disable it on ``rx_rst_n``. A core or lane reset can come
+and go before rxclkN has run (Mannheim-RHA interface, Resets). The
+synchronizer's output flop has no clear, so it keeps its power-up or stale
+release up to the clock's first edge, and the registers see the reset only at
+the second. The running flag is cleared by the reset input at once and rises
+on the first edge on which the registers run, so the check never sees the
+pointers that the reset has not yet cleared. The other checks of the RTL
+guard on resets of clk_core, which runs through every reset, and are
+unchanged.
+
+Synthesis ignores the checks, so the grade's netlist is the same with either
+guard. The lane bench ``tests/unit/rha_lane_late_clock_tb.sv`` starts two
+lanes (``EB_DEPTH`` 48 and 24) from inconsistent flop values, ends an 8 ns
+core or lane reset before rxclkN's first edge and turns the assertions on at
+the rise (``make lane-late-clock``). Release 1.3's guard fires there in
+Verilator, which reads the guard before the edge, and not in a simulator that
+reads it after the edge, where the output flop has already taken the reset
+(``make lane-late-clock-released``).
+
 Balanced scan chains
 --------------------
 
