@@ -1,6 +1,49 @@
 Mannheim-RHA releases
 =====================
 
+Release 2.1.1
+-------------
+
+Release 2.1.1 is release 2.1 at commit e8d893c with the grade's RTL mended
+in one assertion. The lane buffer's rxclkN-side check, ``fill <=
+FULL_FILL``, is disabled until the reset synchronizer's running flag is high,
+so a run with the block's assertions on from the rise of a legal reset no
+longer stops when a recovered clock starts only after that reset
+(Mannheim-RHA specification, Assertion guards). The patch,
+``eco/g1250/rtl.patch``, is on the grade's sources, which releases 2.0 and
+2.1 share. ``rtl/`` stays frozen, and releases 1.0 to 1.3 keep their
+sources.
+
+Synthesis ignores the checks, so the synthesized netlist, the layout, the
+GDS, the hand-off views and every figure are release 2.1's, and no mask
+changes. The grade's synthesized netlist and the placed netlists of 2.0 and
+2.1 were proved equivalent to the patched RTL, and the lane bench of a reset
+that ends before rxclkN starts passes on the grade's sources and fails on
+release 1.3's (run 029).
+
+``make signoff`` in a clean clone of that commit, with an empty ``build/`` and
+an empty HOME, rebuilt all six releases, signed them off with the grade's
+configurations reading the patched sources, and left every recorded figure
+as it was (run 030)::
+
+    make signoff exit 0 wall 4539 s start 2026-12-27T08:11:30Z end 2026-12-27T09:27:09Z
+    SIGNOFF PASS rha: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS rha_eco: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS rha_spare: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS rha_metal: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS rha_1250: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS rha_1250_chains: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+``signoff run signoff/rha_1250_chains.toml --release`` on the same build gave
+(run 031)::
+
+    signoff --release exit 0 wall 550 s start 2026-12-27T09:39:35Z end 2026-12-27T09:48:45Z
+    SIGNOFF PASS rha_1250_chains: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Nothing is open in ``signoff/pending``. The known weaknesses are release
+2.1's, and the assertions can still fire from a random start state before
+the first reset in their domain (README).
+
 Release 2.1
 -----------
 

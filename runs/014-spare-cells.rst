@@ -38,17 +38,17 @@ region lies west of the queue. The island moved to the region's middle
 (x = 273 um), and the figure fell to 43.7 um. Everything below is from the
 second placement. The sign-off run of the first was stopped.
 
-=====================  =====  ==================================================
-Figure                 Value  Goal
-=====================  =====  ==================================================
-cells added            554    at most 554: 416 gates, 60 flip-flops, 78 ties
-cells removed          0      0
-cells moved            0      0
-cells resized          0      0
-nets rerouted          110    at most 264: the 78 tie nets and the 186 nets with
-                              M2 wiring over the placed spares
-placed cells           38,409 37,855 of the function and 554 spares
-=====================  =====  ==================================================
+=====================  ======  ==================================================
+Figure                 Value   Goal
+=====================  ======  ==================================================
+cells added            554     at most 554: 416 gates, 60 flip-flops, 78 ties
+cells removed          0       0
+cells moved            0       0
+cells resized          0       0
+nets rerouted          110     at most 264: the 78 tie nets and the 186 nets with
+                               M2 wiring over the placed spares
+placed cells           38,409  37,855 of the function and 554 spares
+=====================  ======  ==================================================
 
 The goals were set in ``signoff/rha_spare.toml`` from the plan and the placed
 spares before this sign-off run. The 110 nets are the 78 tie nets and 32

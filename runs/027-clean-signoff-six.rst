@@ -32,18 +32,18 @@ left every other row as it was.
 Time and memory
 ---------------
 
-=====================================  ===========  ==========================================
-Part                                   Wall time    Note
-=====================================  ===========  ==========================================
-synthesis, six layouts, views          19.5 min     22:09 to 22:29, beside the CI run
-project checks and planted faults      37 min       four groups side by side (run 022: 71 min
-                                                    for five layouts in sequence); the group of
-                                                    releases 1.0 and 1.3 sets the time
-sign-off, rha and rha_eco              28 min       side by side
-sign-off, rha_spare and rha_metal      24.5 min     side by side
-sign-off, rha_1250 and rha_1250_chains 22.5 min     side by side
-hand-off SDC read-back, tables         10 min       four groups (run 022: 23 min)
-=====================================  ===========  ==========================================
+======================================  ===========  ==========================================
+Part                                    Wall time    Note
+======================================  ===========  ==========================================
+synthesis, six layouts, views           19.5 min     22:09 to 22:29, beside the CI run
+project checks and planted faults       37 min       four groups side by side (run 022: 71 min
+                                                     for five layouts in sequence); the group of
+                                                     releases 1.0 and 1.3 sets the time
+sign-off, rha and rha_eco               28 min       side by side
+sign-off, rha_spare and rha_metal       24.5 min     side by side
+sign-off, rha_1250 and rha_1250_chains  22.5 min     side by side
+hand-off SDC read-back, tables          10 min       four groups (run 022: 23 min)
+======================================  ===========  ==========================================
 
 The machine's memory in use, sampled every 10 s, peaked at 29.7 GB of 47 GB
 at 23:37, in the second pair of sign-off runs. The two grade runs side by

@@ -1,5 +1,5 @@
 Run 029: the lane buffer's assertion after a reset that ends before rxclkN
-=========================================================================
+==========================================================================
 
 A power-up of the grade with every flop at some value, clk_core running, an
 8 ns ``core_rst_n`` pulse and the recovered clocks starting 2.6 to 7.4 ns

@@ -35,6 +35,9 @@ Run  Date        Stage reached      WNS       TNS    Hold WNS  Overflow  DRC    
 026  2026-12-26  GDS, sign-off      +68.3     0      +1.5      0         0      7,990        2.1, 29 passed, no record row
 027  2026-12-26  GDS, sign-off      +68.3     0      +1.5      0         0      7,990        clean clone, 1.0 to 2.1
 028  2026-12-27  release            +68.3     0      +1.5      0         0      7,990        2.1 --release, PASS
+029  2026-12-27  RTL simulation     n/a       n/a    n/a       n/a       n/a    n/a          2.1.1 assertion guard
+030  2026-12-27  GDS, sign-off      +68.3     0      +1.5      0         0      7,990        clean clone, 1.0 to 2.1.1
+031  2026-12-27  release            +68.3     0      +1.5      0         0      7,990        2.1.1 --release, PASS
 ===  ==========  =================  ========  =====  ========  ========  =====  ===========  ===========================
 
 Overflow counts gcell edges over capacity as each run's record gives it.
@@ -81,3 +84,9 @@ repairs and incremental routes ended with 15. For run 025 both are 0.
 - 027: make signoff from a clean clone signs off releases 1.0 to 2.1, six
   configurations, with the checks in four groups side by side, recorded.
 - 028: the release run of 2.1 on run 027's build.
+- 029: the lane buffer's assertion after a reset that ends before its
+  recovered clock starts, the grade's patch, the identical synthesis, the
+  equivalence proofs and the lane bench in the simulator and in Verilator.
+- 030: make signoff from a clean clone of release 2.1.1 signs off all six
+  configurations on a new machine, recorded figures unchanged.
+- 031: the release run of 2.1.1 on run 030's build.

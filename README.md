@@ -16,8 +16,17 @@ grade (clk_core 0.800 ns, releases 2.0 and 2.1).
 with the south edge with their pins facing the bank channels, the queue at the
 east end, the lanes in the north band under their pins.*
 
-**Status: release 2.1 (the 1.25 GHz grade with balanced scan chains) at
-commit b4e88af.** Release 2.1 is release 2.0's netlist laid out again with
+**Status: release 2.1.1 (the 1.25 GHz grade with balanced scan chains) at
+commit e8d893c.** Release 2.1.1 is release 2.1 with the grade's RTL mended in
+one assertion: the lane buffer's rxclkN-side check waits for the
+synchronizer's running flag, so it no longer fires after a legal reset that
+ends before the recovered clock starts (specification, Assertion guards; run
+029). Synthesis writes the same netlist, so the layout, GDS and figures are
+release 2.1's. `make signoff` from a clean clone of e8d893c signs off all six
+configurations again with every recorded figure unchanged, and
+`--release` passes on release 2.1.1 (runs 030 and 031).
+
+Release 2.1 (commit b4e88af) is release 2.0's netlist laid out again with
 its twelve scan chains balanced across the clock trees: the core chains
 carry lane segments between lock-up latches, no chain is longer than 1,186
 flops, and a load takes 11.86 us at 100 MHz in place of 16.95 us
@@ -38,7 +47,8 @@ whose capture links run at 20 Gb/s per lane need the block at clk_core
 1.25 GHz with 625 MHz recovered clocks. Release 2.0 is release 1.3's function
 synthesized and laid out again for that grade, on release 1.0's outline,
 pins, pin order and macro places, with release 1.2's spare islands placed
-with the design, and with no RTL change (specification, 1.25 GHz grade).
+with the design, and with no change to the RTL's logic (specification,
+1.25 GHz grade).
 Its LEF abstract equals release 1.3's, so it drops into the same place in the
 strip. It met timing with +53.9 ps of setup at SS and +3.0 ps of hold at FF
 in both modes, with 5.69% SLVT (runs 020 and 021). `make signoff` from a clean
@@ -81,7 +91,9 @@ on that layout, which run 022 rebuilt byte for byte from a clean clone of
 d9e7ca8 with the same figures, unless the row names another run. Release
 2.1's are from run 026, its first whole sign-off, and the project's checks
 on that layout, on the layout that commit b4e88af builds ("as 2.0" where the
-figure is release 2.0's claim again). Release 1.2's are in runs 015 and 016,
+figure is release 2.0's claim again); release 2.1.1 builds the same layout,
+and run 030 on commit e8d893c recorded the same sign-off figures for every
+configuration. Release 1.2's are in runs 015 and 016,
 release 1.1's in runs 012 and 013, release 1.0's in runs 009 and 010. The
 runs are in `runs/`.
 
@@ -126,8 +138,10 @@ RTL, the layout to GDS with its ECO stage, release 1.0, the release 1.1 ECO,
 the release 1.2 spare cells, the release 1.3 metal-only fix and the release
 2.0 layout of the 1.25 GHz grade, the release 2.1 layout with balanced scan
 chains, each with its own sign-off configuration, the hand-off views of the
-six releases with their checks, the project's checks on the six layouts, and
-the mask list of the 1.3 fix.
+six releases with their checks, the project's checks on the six layouts, the
+mask list of the 1.3 fix, and release 2.1.1's assertion guard with its lane
+bench, which release 1.3's sources fail, and the grade's synthesized and
+placed netlists proved equal to the patched RTL.
 
 Open: nothing in `signoff/pending`. One bar of the flow was missed and is
 listed below: release 2.1's placement estimate (-60.3 ps, 7.5% of the
@@ -176,8 +190,12 @@ Of the base grade:
   is caught by it only for stops of s + 2 words or more, and both are
   otherwise found at the next idle or marker slot, with the records in
   between misassembled (specification, Alignment and lock);
-- the RTL's assertions fire from a random start state before reset (they guard
-  on the synchronized reset);
+- the RTL's assertions can fire from a random start state until the first
+  reset has acted in their domain, since the flops that enable them power up
+  at any value; in releases 1.0 to 1.3 the lane buffer's rxclkN-side check
+  also fires after a legal reset that ends before rxclkN starts, in a
+  simulator that reads its guard before the edge, such as Verilator (the
+  grade's sources guard it on the running flag since release 2.1.1);
 - paths into the SRAMs rest on their typical-only timing views with a 10%
   derate, so those figures, the timing models at SS and FF, power and IR drop
   are estimates;
@@ -226,16 +244,18 @@ collector's unit bench and its planted fault, the spares-in-use check's
 planted fault, the 1.3 bench on the 1.2 RTL, which must fail, and the bench,
 mutants and coverage on the 1.3 RTL), the 1.25 GHz grade (`make
 g1250-ci`: its lock, design description and bench on the grade's RTL and
-cases, its synthesis and placement, the floorplan check against release
-1.0's placed layout with its planted moved macro, and `signoff run
+cases, the lane bench of a reset that ends before the recovered clock
+starts, in the simulator and in Verilator, with release 1.3's sources as its
+planted fault, its synthesis and placement, the floorplan check against
+release 1.0's placed layout with its planted moved macro, and `signoff run
 signoff/rha_1250.toml --early` on the placed DEF), and release 2.1 (`make
 chains-ci`: its placement, the floorplan checker with the chain bounds and
 its two planted faults, a chain over the bound and a change of tree without
 a lock-up latch, the floorplan check against release 1.0's placed layout,
 and `signoff run signoff/rha_1250_chains.toml --early` on the placed DEF).
-The grade's RTL is release 1.3's, so its mutants and coverage are those of
-`make metal-ci`; sign-off's own mutants and coverage on the grade's sources
-run in `make signoff`. Release 1.1's sources (`make eco-ci`: the patched
+The grade's RTL is release 1.3's logic, with one assertion's guard changed,
+so its mutants and coverage are those of `make metal-ci`; sign-off's own
+mutants and coverage on the grade's sources run in `make signoff`. Release 1.1's sources (`make eco-ci`: the patched
 bench, mutants and coverage, the rate sweeps of the 1.1 and 1.0 RTL and
 their planted faults) left CI with release 2.1, to keep CI near 20 minutes;
 their RTL has not changed since release 1.1, and `make signoff` runs all of
@@ -257,7 +277,8 @@ on the 1.2 database (`make metal-layout-all`) with its views under
 chains-layout`, in `build/g1250_chains/`) with its views under
 `build/handoff_1250_chains/`, then the project's checks and their planted
 faults on the six layouts in four groups side by side (1.0 with 1.3, 1.1 with
-1.2, 2.0, 2.1), then `signoff run` on `signoff/rha.toml` and
+1.2, 2.0 with the grade's equivalence proofs, `make grade-equiv`, and 2.1),
+then `signoff run` on `signoff/rha.toml` and
 `signoff/rha_eco.toml` side by side at 6 jobs each, then on
 `signoff/rha_spare.toml` and `signoff/rha_metal.toml`, then on
 `signoff/rha_1250.toml` and `signoff/rha_1250_chains.toml` the same way, then
@@ -267,8 +288,8 @@ again in four groups.
 runs the two Murphi models (outside CI).
 
 Needed tools: the sign-off command `signoff`, OpenROAD (`openroad`, `sta`) and
-OpenROAD-flow-scripts with the ASAP7 platform, Verilator, Yosys, KLayout,
-Rumur for `make model`, and the team's synthesis, layout, simulation and
+OpenROAD-flow-scripts with the ASAP7 platform, Verilator (also for the lane
+bench's planted fault), Yosys, KLayout, Rumur for `make model`, and the team's synthesis, layout, simulation and
 equivalence tools, which are named with their versions and steps in
 `tools/README.rst`. `build/` is a link to a folder under `/var/cache` and is
 never committed.
@@ -278,7 +299,7 @@ never committed.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file (frozen at release 1.0) |
-| `eco/` | release 1.1 patches against the released RTL, bench and design description; release 1.3 patches (`eco/metal/`) on top of them, with the model's; the 1.25 GHz grade's patches (`eco/g1250/`: bench periods, design description, case generator) on top of 1.3's, which release 2.1 shares |
+| `eco/` | release 1.1 patches against the released RTL, bench and design description; release 1.3 patches (`eco/metal/`) on top of them, with the model's; the 1.25 GHz grade's patches (`eco/g1250/`: bench periods, design description, case generator, the lane buffer's assertion guard) on top of 1.3's, which releases 2.0 and 2.1 share |
 | `tb/`, `tests/` | testbench (frozen at release 1.0), latency monitor, cases of each release, unit benches, check inputs |
 | `model/` | Python reference model, case generator, Murphi models |
 | `constraints/` | SDC for the functional and scan shift modes, the 1.25 GHz grade's functional SDC, and release 2.1's, which adds the links between trees |
